@@ -1,0 +1,584 @@
+dslash_tile specification
+=========================
+
+The tile applies the HISQ staggered Dirac operator to one lattice site for
+twelve right-hand sides (RHS) at once, so that each link set fetched from HBM
+serves twelve vectors. The accelerator carries 64 tiles. Each tile is built in
+ASAP7 at 1.0 GHz as one flat level named ``dslash_tile``, with fourteen SRAM
+macros and about 53,000 placed instances. The ports, the registers and the
+computation bit for bit are defined in the Tile interface. This document
+describes how the tile is built.
+
+Function
+--------
+
+For a site x and one RHS the tile computes
+
+.. code-block:: text
+
+   chi(x) = sum over mu of [ F_mu(x) psi(x + mu) + L_mu(x) psi(x + 3 mu)
+                           - F_mu(x - mu)^H psi(x - mu)
+                           - L_mu(x - 3 mu)^H psi(x - 3 mu) ]
+
+where F are the fat links, L the long links, ^H is the conjugate transpose and
+mu runs over the four dimensions. The host folds the staggered phases into the
+links and sends each backward link as stored, and the tile transposes and
+conjugates it. There are
+sixteen 3x3 complex matrix-vector products, which makes 16 x 9 = 144 complex
+multiply-accumulates (CMAC) per RHS and 1,728 per site.
+
+Vectors are block floating point, with 16-bit mantissas and one 8-bit exponent
+per vector. Links are 16-bit fixed point with one signed scale for fat links
+and one for long links. Products are aligned to a reference exponent taken
+from the site's neighbors and accumulated in 48 bits, and the output stage
+renormalizes the sums to the vector format.
+
+The core clock of 1.0 GHz equals that of the chip's HBM3E controllers
+(8.0 Gb/s per pin, eight bits per cycle), so the fill and result streams cross
+no rate change.
+
+Architecture
+------------
+
+Data flow
+~~~~~~~~~
+
+The fill port writes neighbor vectors into twelve banks that hold a 256-site
+window for all twelve RHS, and link sets into two link buffers. A SITE command
+starts the computation of one site. The address generator forms the sixteen
+neighbor addresses, a 12-to-LANES crossbar steers the bank reads to LANES
+complex MAC lanes, and the link reader broadcasts one link element per cycle
+to all lanes. Each lane works on one RHS, so a group of LANES RHS takes 144
+cycles and a site takes 12 / LANES groups. The output stage renormalizes the
+lane sums and sends the results.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 42
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Content
+   * - ``u_bank0`` to ``u_bank11``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Vector (site s, RHS r) in bank (s + r) mod 12 at address s
+   * - ``u_link0``, ``u_link1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - One link set each, 72 words, used alternately
+
+Because of the rotation, the twelve RHS of one site sit in twelve different
+banks. The RHS of a group are consecutive, so for LANES of 3, 4 or 6 the
+LANES reads of one cycle address LANES different banks and cannot
+conflict.
+
+Both macros are the kit's single-port memories and sit behind the wrappers
+``sram_256x128`` and ``sram_256x64``. Each wrapper gates the macro clock with
+the chip enable, so an idle macro draws only leakage, and holds the macro
+disabled while ``scan_en`` is high, so shift patterns neither write it nor draw
+read power. The kit's simulation model ORs a write into the old word, so the
+project keeps a model of each macro with a plain write and read-first
+behaviour, and the sign-off configuration names it. The macros have a typical
+Liberty view only, so any timing or power figure on a path through them is an
+estimate and carries a 10% derate.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``fill_unit``
+     - Fill input register, beat decode, write pipeline to the banks and the
+       filling link buffer, bank-busy wait, neighbor wait, link buffer states
+   * - ``site_sequencer``
+     - Accepted sites (at most two), group, link and element counters,
+       reference look-ahead, output credits, SWEEP wait and configuration load
+   * - ``neighbor_agu``
+     - Site coordinates, the sixteen neighbor addresses at +1, +3, -1 and -3 in
+       each dimension with wraparound, bank select per lane
+   * - ``link_reader``
+     - Link word read, element select in row or transposed order, conjugate flag
+       for backward links, one broadcast register per lane
+   * - ``read_crossbar``
+     - 12-to-LANES select in two levels, a 6-to-LANES stage beside each bank row
+       and a 2-to-1 stage at the lanes
+   * - ``mac_lane`` (LANES copies)
+     - Double-buffered vector register, component select, complex multiply in
+       two stages, alignment shift, six 48-bit accumulators, reference,
+       snapshot of the sums
+   * - ``output_stage``
+     - Renormalizer taking one lane snapshot per cycle, output FIFO of
+       2 x LANES entries, result port
+   * - ``apb_regs``
+     - APB slave, geometry, link scales, status
+   * - ``config_sync``
+     - Handshake that copies the configuration into ``clk`` and the status
+       into ``pclk``
+   * - Wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``clock_gate`` (ICG with test
+       enable), ``reset_sync``, ``sync_2ff``
+
+Each module sits in a file of its own. Registers use synchronous reset, because the
+ASAP7 scan flip-flops have no asynchronous reset.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Within a group the 144 link elements of the site are broadcast one per cycle,
+in link order and, within a link, in row order (i, j). For a backward link the
+link reader fetches element (j, i) instead and raises the conjugate flag. A
+lane reads one neighbor vector per link, into the second half of its vector
+register while the first half is in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - A
+     - The sequencer issues the neighbor address and the bank selects, which are
+       registered beside each bank.
+   * - R
+     - The banks are read, and the read data passes the crossbar into the
+       next-vector register of each lane in the same cycle.
+   * - S
+     - Component j is selected. The shift sh = ref - e - s, saturated at 63, is
+       computed once per link.
+   * - M1, M2
+     - Four 16x16 products, then the complex sum of 33 bits each for the real
+       and imaginary part. With the conjugate flag the sum forms ac + bd and
+       bc - ad.
+   * - N
+     - The product is placed at bit 10 of a 48-bit word, shifted right
+       arithmetically and negated for backward links.
+   * - C
+     - Accumulator i loads the term at element (i, 0) of link 0 of the group
+       and adds it otherwise. This add is the only one-cycle loop.
+
+The banks serve the running group one cycle in nine. In a second fixed cycle of
+each nine-cycle link period they serve a look-ahead read of the same link's
+neighbor for the next group, and each lane keeps the largest e + s of its
+sixteen look-ahead reads as the reference of that group. The look-ahead costs
+no cycles in steady state, and only a group that follows an idle pipeline runs
+it alone first. It needs the next site's SITE command to be accepted, which is
+one of the throughput conditions in the Tile interface. Because no neighbor of
+an accepted site can be rewritten before the site ends, the look-ahead reads
+the same exponents as the accumulation, no shift is negative and the
+reference does not depend on earlier sites.
+
+Ordering and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill beats take effect in order. A LINK beat carries two 64-bit link words and
+is written into the filling buffer in two cycles. A VECTOR write waits for a
+cycle in which its bank is not read, which leaves it seven cycles in nine. The
+fill unit compares the site of each VECTOR write with the sixteen neighbor
+addresses of each accepted site, 32 comparisons of 8 bits, and holds the write
+until those sites have ended. Accepted sites need nothing more from the fill
+port, so this wait always ends. A SWEEP waits until all accepted sites have
+ended and then loads the active configuration, so an APB write cannot change a
+site in flight.
+
+The sequencer keeps an output credit count, which starts at the FIFO depth of
+2 x LANES. It reserves LANES credits when a group starts and frees one when a
+result leaves the port, and a group starts only when LANES credits are free.
+No stall signal therefore reaches the lane pipelines, and the FIFO cannot
+overflow. With two groups' worth of entries, one group's results can wait in
+the FIFO while the next group computes, so the results do not limit the
+throughput while ``res_ready`` is high. The result port does not wait on the
+fill port.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - Core, fill and result ports
+   * - ``pclk``
+     - 10 ns
+     - APB registers and their side of ``config_sync``, asynchronous to
+       ``clk``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 10 ns
+     - Shift and capture, one per register group
+
+The ``clk`` tree is rooted near the centroid of the L. In the functional mode
+the four ``clk`` group trees are balanced as one tree.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``config_sync`` runs a four-phase request and acknowledge loop without pause.
+The ``pclk`` side loads a 32-bit snapshot of LINK_SCALE[15:0] and
+GEOMETRY[15:0] and raises the request. The ``clk`` side sees it through a
+two-stage synchronizer, copies the snapshot into its shadow, captures its
+status word into a hold register and raises the acknowledge. The ``pclk`` side
+sees the acknowledge, captures the status word and lowers the request, and the
+loop closes when both have returned to 0. Each side's data is stable whenever
+the other side samples it. A loop takes about six ``pclk`` cycles, so a write
+that just misses a snapshot lands in the next loop, which the interface bound
+of 12 ``pclk`` cycles covers. The clock domain crossings are the two data
+words, the request and acknowledge, and the two resets.
+
+Resets
+~~~~~~
+
+Each functional reset is sampled at its port by a two-stage synchronizer
+without asynchronous clear, so it is asserted and released on the domain's clock.
+The registered synchronizer output drives the domain's synchronous resets and
+holds ``fill_ready``, ``res_valid`` and ``apb_pready`` low on timed paths, so
+no reset reaches a port handshake through an untimed path. The minimum lengths
+of four cycles in the Tile interface cover the two synchronizer stages and two
+cycles of synchronized reset. When ``rst_n`` ends alone, ``config_sync``
+copies the configuration into ``clk`` again without being asked, and
+``fill_ready`` stays low until that copy has landed. ``test_mode`` bypasses
+both synchronizers.
+
+Scan
+~~~~
+
+In the DFT step after synthesis, a script inserts four test clock multiplexers
+at the roots of the ``clk`` tree and the ones needed on ``pclk``, assigns each
+register, clock gate and macro to one of four groups by location so that the
+group sizes differ by less than 2%, and replaces the flip-flops with scan
+flip-flops. After the first global placement it stitches six chains per group
+by location, along the leaves of the clock tree, into 24 chains whose lengths
+differ by less than 5%. The plan's 7,100 registers give about 300 per chain,
+and the DFT run will replace this figure. No chain leaves its group.
+Clock gates are the kit's ICG with ``scan_en`` on the test enable, and
+``scan_out`` is gated by ``test_mode``.
+
+In shift each group runs on a scan clock of its own, with rising edges 2.5 ns
+apart, which spreads the shift current on the package supply. Adjacent groups'
+edges must stay at least 2 ns apart at the registers at both corners, so the
+insertion delays of the group trees may differ by at most 0.5 ns, skew
+included. In capture the scan clocks are aligned, and only one group pulses in
+a capture cycle, so no path between groups launches and captures in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Mode
+     - Case analysis
+     - Clocks timed
+     - Port budgets
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``clk``, ``pclk``
+     - Fill and result ports 0.4 ns, APB ports 5 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk0`` to ``scan_clk3`` with edges at 0, 2.5, 5.0 and 7.5 ns
+     - Every port 5 ns
+   * - ``capture``
+     - ``test_mode`` 1
+     - The four scan clocks, aligned
+     - Every port 5 ns, ``scan_en`` included
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L: a rectangle 1.3 times as wide as it is tall, whose
+northeast corner (35% of the width by 40% of the height) is left to the router.
+Utilization counts standard cells, taps and macros over the L itself, as the
+sign-off figure does, and must be 53%. The die is a polygon with rows only
+inside the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 12 x 16.72 x 84.0 + 2 x 16.72 x 42.0
+     - 18,258 um2
+   * - Standard cell area
+     - Plan estimate
+     - 6,500 um2
+   * - Area of the L
+     - (18,258 + 6,500) / 0.53
+     - 46,700 um2
+   * - Bounding box
+     - 46,700 / (1 - 0.35 x 0.40)
+     - 54,300 um2
+   * - Height and width
+     - height = (54,300 / 1.3)^0.5, width = 1.3 x height
+     - 204 x 266 um
+   * - Notch
+     - 0.35 x 266 by 0.40 x 204
+     - 93 x 82 um
+   * - West arm
+     - 266 - 93 wide, full height
+     - 173 x 204 um
+   * - Bank row
+     - 6 x 16.72 + 3 x 14 wide, one macro tall
+     - 142 x 84 um
+
+The standard cell area is the plan's estimate, and the record of the first
+placement will replace it and the outline derived from it.
+
+Regions
+~~~~~~~
+
+Coordinates are given from the southwest corner of the bounding box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Region
+     - Content
+   * - Top of the west arm, x 0 to 142, y 120 to 204
+     - Six banks in one row, three face-to-face pairs with a 14 um pin channel
+       in each pair, backs abutted
+   * - South edge, x 124 to 266, y 0 to 84
+     - Six banks in the same arrangement
+   * - Strip along the notch's vertical edge, x 142 to 173, y 120 to 204
+     - Fill input registers and the fill unit
+   * - Strip under the notch's horizontal edge, x 173 to 266, y 84 to 122
+     - Output stage and result registers
+   * - Centre of the L
+     - Lanes, second crossbar level, sequencer, address generator, link
+       buffers with their pins toward the lanes
+   * - Southwest corner
+     - APB registers and ``config_sync``, next to their pins
+
+Bank pins face their channel, so each channel holds the address and write
+registers and the first crossbar level of its two banks. The banks block M1 to
+M4 only, and their read data leaves the channel on M5 to M7 over the macros.
+Each row's banks share one write data bus. No macro is rotated. The farthest
+channel lies about 175 um (Manhattan) from lanes placed around the centroid of
+the L at about (119, 92) um, within the 180 um of the bank read budget.
+
+Rows under 14 um beside a macro get no taps from the tap command, which leaves
+the channel rows without them. The floorplan script places a tap in every
+channel row segment, and the floorplan check counts segments without one.
+
+Pins
+~~~~
+
+Each interface sits on the edge nearest to its logic. Pins on a vertical edge
+use the horizontal layers M4 and M6, and pins on a horizontal edge the vertical
+layers M5 and M7, alternating between the two layers. The length needed is that
+of one pin per track on each layer, and the pin script spreads each group
+evenly over its section of the edge to leave tracks for the wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 12 40
+
+   * - Edge
+     - Pins
+     - Edge length
+     - Layers
+     - Length needed
+   * - Notch, vertical edge (fill)
+     - 144
+     - 82 um
+     - M4, M6
+     - 72 x 0.048 = 3.5 um and 72 x 0.064 = 4.6 um
+   * - Notch, horizontal edge (results)
+     - 142
+     - 93 um
+     - M5, M7
+     - 71 x 0.048 = 3.4 um and 71 x 0.064 = 4.5 um
+   * - South, west of the southern bank row (APB, test, clocks, resets)
+     - 139
+     - 124 um
+     - M5, M7
+     - 70 x 0.048 = 3.4 um and 69 x 0.064 = 4.4 um
+
+The fill edge carries the 128 data, 12 address, 2 kind and 2 handshake pins,
+and the result edge the 128 data, 8 site, 4 RHS and 2 handshake pins. The
+south edge carries 81 APB pins, 48 scan data pins, 4 scan clocks, ``scan_en``,
+``test_mode``, both clocks and both resets. ``clk`` sits under the clock root
+at about x = 119 um.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 straps
+between the signal tracks, and an M8 and M9 mesh under the bumps. The macro
+grids join each bank's M4 supply stripes from M5. VDD and VSS bumps alternate
+on a 50 um array, and the sign-off configuration lists their positions as feed
+points. Signals use M1 to M7 only.
+
+Static drop is linear in current, so the requirement of 3% per rail at 1.25
+times the peak power equals 3% / 1.25 = 2.4% at the peak power, which is the
+limit. At 0.63 V this allows 15.1 mV per rail. The tile is one level, so the
+whole limit belongs to the tile's grid. The drop is judged at SS in two
+workloads, all twelve RHS computing on random data and shifting random
+patterns. Each run marks its steady phase with the FIGURE lines
+``peak_from_ns`` and ``peak_to_ns``, and the power window is set to that phase
+rather than to the whole run with its loading.
+
+Macro power follows the requirement's figures of 6 mW for a 256x128 and 3 mW
+for a 256x64 macro accessed every cycle and 0.2 mW idle, interpolated at the
+access rate a seen in the window. The Liberty views already count 2.69 pJ of
+clock energy per access (2.69a mW at 1 GHz, because the wrapper clocks the
+macro only when it is accessed) and 0.13 mW of leakage, so the power added for
+sign-off is the requirement's figure less that share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Macro
+     - Requirement (mW)
+     - Liberty share (mW)
+     - Added (mW)
+   * - 256x128
+     - 0.2 + 5.8a
+     - 0.13 + 2.69a
+     - 0.07 + 3.11a
+   * - 256x64
+     - 0.2 + 2.8a
+     - 0.13 + 2.69a
+     - 0.07 + 0.11a
+
+The peak power and the drop of each workload will come from the IR runs.
+
+Timing budgets
+--------------
+
+Budgets hold at SS, 0.63 V and 100 C with 30 ps of setup uncertainty, and hold
+is checked at SS and FF with 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Path
+     - Budget
+     - Margin in 1,000 ps
+   * - Bank read to lane register
+     - Macro clock to output 218 ps plus 10% (240 ps), crossbar 120 ps, wire
+       up to 180 um 130 ps, setup and uncertainty 60 ps, 550 ps in all
+     - 450 ps
+   * - Accumulate loop
+     - 48-bit add and select, 350 ps
+     - 650 ps
+   * - 16x16 multiply
+     - Two stages of about 450 ps
+     - 550 ps each
+   * - Link broadcast
+     - Link macro read and element select, then one register copy per lane
+       beside its four multipliers, so one element does not fan out to all
+       sixteen in one cycle
+     - Set by the read path
+   * - Fill and result ports
+     - 400 ps outside, 1,000 - 400 - 30 = 570 ps inside for the pin wire and
+       the register at the pin
+     - Registers at the pins
+   * - APB and scan ports
+     - 5 ns outside in a 10 ns cycle
+     - About 5 ns
+
+The banks may be clocked up to 80 ps early, which the read path can spend and
+which also eases the 50 ps hold of the macro inputs. Hold buffers must stay
+below 10% of the cell area. Shared write buses and the early bank clocks keep
+the macro inputs from needing about 50 ps of delay each, and the scan chains
+follow the clock tree's leaves for the same reason. Standard cells are LVT and
+RVT, and SLVT is used only in repair, for at most 32% of the cells.
+
+Size
+----
+
+LANES is the sizing parameter, set in the package ``dslash_pkg`` to 3, 4 or 6.
+It is chosen at the first synthesis so that the placed-instance count comes
+nearest to 53,000. The placed-instance count is the number of standard cells
+after placement, with taps, end caps, buffers and clock cells included and
+fill and decap cells excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - LANES
+     - Cells before scan and repair
+     - Estimated placed instances
+     - Cycles per site
+   * - 3
+     - about 32,000
+     - about 44,000
+     - 576
+   * - 4
+     - about 37,000
+     - about 50,000
+     - 432
+   * - 6
+     - about 49,000
+     - about 63,000
+     - 288
+
+The cell figures are the plan's. The four lanes of LANES = 4 take 19,000 of
+its cells, so LANES = 3 saves one lane of about 4,750. The rows of the L hold about 105,000 um of row length outside the
+macros (28,400 um2 at a row height of 0.27 um), which at a tap every 25 um and
+two end caps per row segment gives about 9,000 taps and end caps. Clock cells
+and repair buffers are taken as 10% of the cells. Four lanes therefore come
+nearest to the target. The record of the first
+synthesis and placement will replace these estimates.
+
+Verification
+------------
+
+A Python reference model implements the Tile interface bit for bit. The
+self-checking testbench is written from this specification, independently of
+the RTL, and its scoreboard is checked against the model on committed cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - All twelve RHS on random data for at least 16 sites, reporting
+       ``site_cycles``, ``lanes`` and the power window
+   * - stalls
+     - ``res_ready`` low long enough to use every output credit
+   * - backpressure
+     - Fill back-pressure and LINK beats back to back
+   * - neighbor_writes
+     - Writes to every neighbor of a site in flight, in each cycle of the site
+   * - sweep
+     - SWEEP while sites are in flight, with new geometry and scales
+   * - cases
+     - Geometry and exponent extremes, rounding carry, exponent saturation and
+       underflow, -32,768 imaginary parts on every backward link
+   * - apb
+     - APB accesses across the crossing, refused accesses
+   * - reset_clk, reset_pclk
+     - Each reset alone in mid-traffic at its minimum length, and an access
+       in the first cycle after it
+   * - reset_both
+     - Both resets from a random state, in each cycle of a transfer between
+       the clocks
+   * - shift
+     - Random scan patterns for shift power

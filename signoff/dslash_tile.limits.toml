@@ -1,0 +1,73 @@
+kind = "block"
+kit = "asap7"
+cells = 106000
+
+[limits]
+ir_drop_pct = 2.4
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "scan_clk*"
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["fill_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["clk", "pclk", "scan_clk*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["fill_*", "res_*"]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[routing]
+top_layer = "M7"
+
+[power]
+corner = "SS"
+
+[[goal]]
+figure = "lane_site_cycles"
+value = "bench_site_cycles * bench_lanes"
+max = 1728
