@@ -1,0 +1,47 @@
+{
+  "top": "dslash_tile",
+  "files": [
+    "rtl/dslash_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/apb_regs.sv",
+    "rtl/config_sync.sv",
+    "rtl/neighbor_agu.sv",
+    "rtl/read_crossbar.sv",
+    "rtl/link_reader.sv",
+    "rtl/mac_lane.sv",
+    "rtl/output_stage.sv",
+    "rtl/fill_unit.sv",
+    "rtl/site_sequencer.sv",
+    "rtl/dslash_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk0", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk1", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk2", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk3", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dslash_tile_tb",
+    "files": ["tb/dslash_tile_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dslash_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc", "constraints/capture.sdc"]},
+  "goal": {"figure": "lane_site_cycles", "claimed": 1728},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,99 @@
+module config_sync (
+  input  logic pclk,
+  input  logic presetn,
+  input  logic [15:0] reg_geometry,
+  input  logic [15:0] reg_link_scale,
+  input  logic config_written,
+  output logic copy_pending,
+  output logic status_idle,
+  output logic status_bad_beat,
+  output logic [15:0] status_sites_done,
+  input  logic clk,
+  input  logic rst_n,
+  output logic [15:0] cfg_geometry,
+  output logic [15:0] cfg_scales,
+  output logic cfg_valid,
+  input  logic stat_idle,
+  input  logic stat_bad_beat,
+  input  logic [15:0] stat_sites_done
+);
+
+  logic req_pclk;
+  logic ack_seen_pclk;
+  logic [31:0] snapshot_pclk;
+  logic copy_started_pclk;
+  logic ack_clk;
+  logic req_seen_clk;
+  logic [17:0] status_hold_clk;
+
+  sync_2ff u_sync_req (
+    .clk(clk),
+    .d(req_pclk),
+    .q(req_seen_clk)
+  );
+
+  sync_2ff u_sync_ack (
+    .clk(pclk),
+    .d(ack_clk),
+    .q(ack_seen_pclk)
+  );
+
+  // pclk side
+  // presetn must last three synchronized cycles, so that an ack raised before
+  // it has drained through u_sync_ack before req can rise again
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      req_pclk <= 1'b0;
+      copy_pending <= 1'b0;
+      copy_started_pclk <= 1'b0;
+      status_idle <= 1'b0;
+      status_bad_beat <= 1'b0;
+      status_sites_done <= '0;
+    end else begin
+      req_pclk <= !ack_seen_pclk;
+
+      if (!req_pclk && !ack_seen_pclk)
+        snapshot_pclk <= {reg_link_scale, reg_geometry};
+
+      if (req_pclk && ack_seen_pclk)
+        {status_sites_done, status_bad_beat, status_idle} <= status_hold_clk;
+
+      // a copy counts for a write only if its snapshot was loaded after the write
+      if (config_written) begin
+        copy_pending <= 1'b1;
+        copy_started_pclk <= 1'b0;
+      end else if (!req_pclk && !ack_seen_pclk) begin
+        copy_started_pclk <= copy_pending;
+      end else if (req_pclk && ack_seen_pclk && copy_started_pclk) begin
+        copy_pending <= 1'b0;
+        copy_started_pclk <= 1'b0;
+      end
+    end
+  end
+
+  // clk side
+  // ack follows the synchronized req and rst_n leaves it alone, so a clk reset
+  // at any moment keeps the loop running and the hold register changes only at
+  // an ack rise, a whole turn away from pclk reading it. a copy in reset still
+  // loads the shadow, and cfg_valid rises with the first copy after it.
+
+  logic copy_clk;
+
+  assign copy_clk = req_seen_clk && !ack_clk;
+
+  always_ff @(posedge clk) begin
+    ack_clk <= req_seen_clk;
+
+    if (copy_clk) begin
+      {cfg_scales, cfg_geometry} <= snapshot_pclk;
+      status_hold_clk <= {stat_sites_done, stat_bad_beat, stat_idle};
+    end
+
+    if (!rst_n)
+      cfg_valid <= 1'b0;
+    else if (copy_clk)
+      cfg_valid <= 1'b1;
+  end
+
+endmodule
