@@ -1,0 +1,36 @@
+lassign $argv out_dir sdc
+set sources [lrange $argv 2 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 8
+
+# standard cells at the slow corner, then the macros, whose views are in ns and pF
+foreach vt {R L} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_SS_nldm_2*.lib.gz]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# cells
+# flops must have a scan twin, so the Q-output and negative-edge flops stay out
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL*}
+
+# registers
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# design
+read_rtl -top dslash_tile -language 1800-2017 {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -effort medium
+
+# results
+file mkdir $out_dir
+write_netlist $out_dir/dslash_tile.v
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cell_usage.rpt
+report_estimate > $out_dir/estimate.rpt
+report_checks -path_count 10 > $out_dir/timing.rpt

@@ -1,0 +1,22 @@
+THREADS ?= 8
+
+# synthesis, layout, simulation and equivalence commands
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -exit
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# synthesis run: $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
+
+# layout stage run: $(call layout,SCRIPT)
+layout = $(PNR) $(1)
+
+# messages that stop the CI flow: a constraint that matches nothing, an SDC line that failed,
+# a timing check that is not clean, an illegal placement or an open supply
+FAIL_MESSAGES := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|SDC-002|not found\.|does nothing|unconstrained endpoints|^\[ERROR|^Error
+
+# gate-level simulation of a netlist with the kit's cell models: $(call gate_sim,TOP)
+gate_sim = $(SIM) sim -nospecify --top $(1) --seed 1 --threads 4
