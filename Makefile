@@ -1,0 +1,66 @@
+include tools/tools.mk
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+HASH := $(FLOW)/hash
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+NETLIST := $(FLOW)/synth/dslash_tile.v
+SCAN_SCRIPTS := $(wildcard flow/scan_replace.tcl flow/scan_stitch.tcl)
+
+export FLOW_RESULTS := $(FLOW)
+export NETLIST
+export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
+
+.PHONY: synth floorplan place check-floorplan ci-flow clean-flow FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW)/pdn.odb
+place: $(FLOW)/place.odb
+
+# a stage is redone when the hash of its inputs changes, not their dates
+update_hash = mkdir -p $(HASH) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(HASH)/synth.sha: FORCE
+	@$(call update_hash,$(RTL) $(SYNTH_SCRIPT) constraints/func.sdc)
+
+$(HASH)/floorplan.sha: $(NETLIST) FORCE
+	@$(call update_hash,$(NETLIST) flow/setup.tcl flow/floorplan.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
+
+$(HASH)/macros.sha: $(FLOW)/floorplan.odb FORCE
+	@$(call update_hash,$< flow/setup.tcl flow/macros.tcl)
+
+$(HASH)/taps.sha: $(FLOW)/macros.odb FORCE
+	@$(call update_hash,$< flow/setup.tcl flow/taps.tcl)
+
+$(HASH)/pins.sha: $(FLOW)/taps.odb FORCE
+	@$(call update_hash,$< flow/setup.tcl flow/pins.tcl)
+
+$(HASH)/pdn.sha: $(FLOW)/pins.odb FORCE
+	@$(call update_hash,$< flow/setup.tcl flow/pdn.tcl)
+
+$(HASH)/place.sha: $(FLOW)/pdn.odb FORCE
+	@$(call update_hash,$< flow/setup.tcl flow/place.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
+
+# stage runs, each with its log and run time
+run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && \
+	{ $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; } && \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
+
+$(NETLIST): $(HASH)/synth.sha
+	@$(call run_stage,$(call synthesize,$(FLOW)/synth,constraints/func.sdc,$(RTL)),synth)
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+
+$(FLOW)/%.odb: $(HASH)/%.sha
+	@$(call run_stage,$(call layout,flow/$*.tcl),$*)
+
+check-floorplan: $(FLOW)/place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/place.def --flow flow
+
+ci-flow: check-floorplan
+	@! grep -E "$(FAIL_MESSAGES)" $(LOGS)/synth.log $(LOGS)/floorplan.log $(LOGS)/macros.log \
+		$(LOGS)/taps.log $(LOGS)/pins.log $(LOGS)/pdn.log $(LOGS)/place.log || \
+		{ echo "ci-flow: the logs above hold messages that fail the flow"; exit 1; }
+	@echo "ci-flow: synthesis through global placement is clean"
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,67 @@
+source flow/setup.tcl
+read_db $results/pdn.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# placement settings
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL*}
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# first global placement
+global_placement -timing_driven -density 0.6
+
+# scan chains
+if {[file exists flow/scan_stitch.tcl]} {
+    source flow/scan_stitch.tcl
+    global_placement -incremental -timing_driven -density 0.6
+}
+
+# test_mode and scan_en are under case analysis, which buffer_ports skips, so each gets a port buffer here unless one already takes the whole net
+foreach port {test_mode scan_en} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
+    if {[llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]]} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of added cells
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "place: $unconnected supply pins are on no net"
+}
+
+# timing at the slow corner
+estimate_parasitics -placement
+with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    error "place: the constraints leave paths unchecked"
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_design_area
+puts "place: [llength [$block getInsts]] instances"
+
+write_db $results/place.odb
+write_def $results/place.def
