@@ -3,6 +3,8 @@ module apb_regs
 (
   input  logic pclk,
   input  logic presetn,
+  input  logic presetn_early,
+  input  logic scan_en,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -72,24 +74,33 @@ module apb_regs
 
   // response registers
   // prdata and pslverr load in every cycle with psel high, so the access phase
-  // answers from registers. pready stays low for one cycle after the reset
-  // ends, which gives an access phase that spans the release a cycle to load them.
+  // answers from registers. pready clears on the early reset, a cycle ahead of
+  // the registers, and rises one cycle after the reset ends, which gives an
+  // access phase that spans the release a cycle to load them.
 
-  logic ready;
-
-  assign apb_pready = presetn && ready;
+  logic response_gclk;
 
   always_ff @(posedge pclk) begin
+    if (!presetn_early || !presetn)
+      apb_pready <= 1'b0;
+    else
+      apb_pready <= 1'b1;
+  end
+
+  clock_gate u_response_gate (
+    .clk(pclk),
+    .en(apb_psel || !presetn),
+    .test_en(scan_en),
+    .gclk(response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
     if (!presetn) begin
-      ready <= 1'b0;
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else begin
-      ready <= 1'b1;
-      if (apb_psel) begin
-        apb_prdata <= read_value;
-        apb_pslverr <= refused;
-      end
+      apb_prdata <= read_value;
+      apb_pslverr <= refused;
     end
   end
 
@@ -97,16 +108,35 @@ module apb_regs
 
   assign config_written = apb_psel && apb_penable && apb_pready && apb_pwrite && !apb_pslverr;
 
-  always_ff @(posedge pclk) begin
-    if (!presetn) begin
+  logic geometry_gclk;
+  logic link_scale_gclk;
+
+  clock_gate u_geometry_gate (
+    .clk(pclk),
+    .en((config_written && is_geometry) || !presetn),
+    .test_en(scan_en),
+    .gclk(geometry_gclk)
+  );
+
+  always_ff @(posedge geometry_gclk) begin
+    if (!presetn)
       reg_geometry <= GEOMETRY_RESET;
+    else
+      reg_geometry <= apb_pwdata[15:0];
+  end
+
+  clock_gate u_link_scale_gate (
+    .clk(pclk),
+    .en((config_written && is_link_scale) || !presetn),
+    .test_en(scan_en),
+    .gclk(link_scale_gclk)
+  );
+
+  always_ff @(posedge link_scale_gclk) begin
+    if (!presetn)
       reg_link_scale <= LINK_SCALE_RESET;
-    end else if (config_written) begin
-      if (is_geometry)
-        reg_geometry <= apb_pwdata[15:0];
-      if (is_link_scale)
-        reg_link_scale <= apb_pwdata[15:0];
-    end
+    else
+      reg_link_scale <= apb_pwdata[15:0];
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module config_sync (
   input  logic pclk,
   input  logic presetn,
+  input  logic scan_en,
   input  logic [15:0] reg_geometry,
   input  logic [15:0] reg_link_scale,
   input  logic config_written,
@@ -42,22 +43,41 @@ module config_sync (
   // presetn must last three synchronized cycles, so that an ack raised before
   // it has drained through u_sync_ack before req can rise again
 
+  logic snapshot_gclk;
+  logic status_gclk;
+
+  clock_gate u_snapshot_gate (
+    .clk(pclk),
+    .en(presetn && !req_pclk && !ack_seen_pclk),
+    .test_en(scan_en),
+    .gclk(snapshot_gclk)
+  );
+
+  always_ff @(posedge snapshot_gclk) begin
+    snapshot_pclk <= {reg_link_scale, reg_geometry};
+  end
+
+  clock_gate u_status_gate (
+    .clk(pclk),
+    .en((req_pclk && ack_seen_pclk) || !presetn),
+    .test_en(scan_en),
+    .gclk(status_gclk)
+  );
+
+  always_ff @(posedge status_gclk) begin
+    if (!presetn)
+      {status_sites_done, status_bad_beat, status_idle} <= '0;
+    else
+      {status_sites_done, status_bad_beat, status_idle} <= status_hold_clk;
+  end
+
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       req_pclk <= 1'b0;
       copy_pending <= 1'b0;
       copy_started_pclk <= 1'b0;
-      status_idle <= 1'b0;
-      status_bad_beat <= 1'b0;
-      status_sites_done <= '0;
     end else begin
       req_pclk <= !ack_seen_pclk;
-
-      if (!req_pclk && !ack_seen_pclk)
-        snapshot_pclk <= {reg_link_scale, reg_geometry};
-
-      if (req_pclk && ack_seen_pclk)
-        {status_sites_done, status_bad_beat, status_idle} <= status_hold_clk;
 
       // a copy counts for a write only if its snapshot was loaded after the write
       if (config_written) begin
@@ -79,16 +99,24 @@ module config_sync (
   // loads the shadow, and cfg_valid rises with the first copy after it.
 
   logic copy_clk;
+  logic shadow_gclk;
 
   assign copy_clk = req_seen_clk && !ack_clk;
 
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .en(copy_clk),
+    .test_en(scan_en),
+    .gclk(shadow_gclk)
+  );
+
+  always_ff @(posedge shadow_gclk) begin
+    {cfg_scales, cfg_geometry} <= snapshot_pclk;
+    status_hold_clk <= {stat_sites_done, stat_bad_beat, stat_idle};
+  end
+
   always_ff @(posedge clk) begin
     ack_clk <= req_seen_clk;
-
-    if (copy_clk) begin
-      {cfg_scales, cfg_geometry} <= snapshot_pclk;
-      status_hold_clk <= {stat_sites_done, stat_bad_beat, stat_idle};
-    end
 
     if (!rst_n)
       cfg_valid <= 1'b0;

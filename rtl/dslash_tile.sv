@@ -41,13 +41,16 @@ module dslash_tile
   assign scan_out = '0;
 
   // resets
+  logic rst_n_early;
   logic rst_n_sync;
+  logic presetn_early;
   logic presetn_sync;
 
   reset_sync u_rst_sync_clk (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
+    .rst_n_early(rst_n_early),
     .rst_n_out(rst_n_sync)
   );
 
@@ -55,6 +58,7 @@ module dslash_tile
     .clk(pclk),
     .rst_n_in(presetn),
     .test_mode(test_mode),
+    .rst_n_early(presetn_early),
     .rst_n_out(presetn_sync)
   );
 
@@ -76,6 +80,8 @@ module dslash_tile
   apb_regs u_apb (
     .pclk(pclk),
     .presetn(presetn_sync),
+    .presetn_early(presetn_early),
+    .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -96,6 +102,7 @@ module dslash_tile
   config_sync u_cfg_sync (
     .pclk(pclk),
     .presetn(presetn_sync),
+    .scan_en(scan_en),
     .reg_geometry(reg_geometry),
     .reg_link_scale(reg_link_scale),
     .config_written(config_written),
@@ -139,6 +146,8 @@ module dslash_tile
   fill_unit u_fill (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .rst_n_early(rst_n_early),
+    .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_kind(fill_kind),
@@ -200,6 +209,7 @@ module dslash_tile
   site_sequencer u_seq (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .scan_en(scan_en),
     .push_valid(push_valid),
     .push_buffer(push_buffer),
     .push_site(push_site),
@@ -248,6 +258,7 @@ module dslash_tile
   neighbor_agu u_agu (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .scan_en(scan_en),
     .cfg_geometry(cfg_geometry),
     .cfg_load(cfg_load),
     .site(command_site),
@@ -281,6 +292,7 @@ module dslash_tile
   read_crossbar u_xbar (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .scan_en(scan_en),
     .read_valid(read_valid),
     .read_addr(read_addr),
     .read_bank(read_bank),
@@ -433,6 +445,7 @@ module dslash_tile
   link_reader u_link_reader (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .scan_en(scan_en),
     .request_valid(request_valid),
     .request_buffer(request_buffer),
     .request_link(request_link),
@@ -480,6 +493,7 @@ module dslash_tile
     mac_lane u_lane (
       .clk(clk),
       .rst_n(rst_n_sync),
+      .scan_en(scan_en),
       .read_data(lane_data[k*VECTOR_BITS +: VECTOR_BITS]),
       .read_vector(lane_vector[k]),
       .read_prefetch(lane_prefetch[k]),
@@ -509,6 +523,8 @@ module dslash_tile
   output_stage u_output (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .rst_n_early(rst_n_early),
+    .scan_en(scan_en),
     .snap_valid(snap_valid),
     .snap_sum(snap_sum),
     .snap_ref(snap_ref),

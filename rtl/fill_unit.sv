@@ -3,6 +3,8 @@ module fill_unit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_early,
+  input  logic scan_en,
 
   input  logic fill_valid,
   output logic fill_ready,
@@ -59,13 +61,20 @@ module fill_unit
   logic pop;
   logic move;
   logic hold_valid_next;
+  logic in_gclk;
+  logic hold_gclk;
 
-  always_ff @(posedge clk) begin
-    if (fill_ready) begin
-      in_kind <= fill_kind;
-      in_addr <= fill_addr;
-      in_data <= fill_data;
-    end
+  clock_gate u_in_gate (
+    .clk(clk),
+    .en(fill_ready),
+    .test_en(scan_en),
+    .gclk(in_gclk)
+  );
+
+  always_ff @(posedge in_gclk) begin
+    in_kind <= fill_kind;
+    in_addr <= fill_addr;
+    in_data <= fill_data;
   end
 
   // a beat left in the port register while fill_ready is high moves to the
@@ -77,23 +86,35 @@ module fill_unit
     if (!rst_n) begin
       in_valid <= 1'b0;
       hold_valid <= 1'b0;
-      fill_ready <= 1'b0;
     end else begin
       if (fill_ready)
         in_valid <= fill_valid;
       else if (pop && !hold_valid)
         in_valid <= 1'b0;
       hold_valid <= hold_valid_next;
-      fill_ready <= cfg_valid && !hold_valid_next && !(fill_valid && fill_ready && fill_kind == KIND_LINK);
     end
   end
 
+  // fill_ready clears on the early reset, a cycle ahead of the logic, and stays
+  // clear until the logic has left reset and the first configuration copy has landed
   always_ff @(posedge clk) begin
-    if (move) begin
-      hold_kind <= in_kind;
-      hold_addr <= in_addr;
-      hold_data <= in_data;
-    end
+    if (!rst_n_early || !rst_n)
+      fill_ready <= 1'b0;
+    else
+      fill_ready <= cfg_valid && !hold_valid_next && !(fill_valid && fill_ready && fill_kind == KIND_LINK);
+  end
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .en(move),
+    .test_en(scan_en),
+    .gclk(hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    hold_kind <= in_kind;
+    hold_addr <= in_addr;
+    hold_data <= in_data;
   end
 
   ready_with_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_ready |-> !hold_valid);
@@ -195,11 +216,22 @@ module fill_unit
 
   assign write_addr = site;
 
-  always_ff @(posedge clk) begin
-    if (write_enable[BANKS/2-1:0] != '0)
-      row_wdata[0 +: VECTOR_BITS] <= head_data[VECTOR_BITS-1:0];
-    if (write_enable[BANKS-1:BANKS/2] != '0)
-      row_wdata[VECTOR_BITS +: VECTOR_BITS] <= head_data[VECTOR_BITS-1:0];
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    logic row_gclk;
+    logic [VECTOR_BITS-1:0] data;
+
+    clock_gate u_row_gate (
+      .clk(clk),
+      .en(write_enable[r*BANKS/2 +: BANKS/2] != '0),
+      .test_en(scan_en),
+      .gclk(row_gclk)
+    );
+
+    always_ff @(posedge row_gclk) begin
+      data <= head_data[VECTOR_BITS-1:0];
+    end
+
+    assign row_wdata[r*VECTOR_BITS +: VECTOR_BITS] = data;
   end
 
   // link writes
@@ -257,14 +289,33 @@ module fill_unit
   assign push_site = site;
   assign push_neighbors = neighbors;
 
-  // sweep start
-  assign cfg_load = head_valid && head_kind == KIND_SWEEP && sweep_go;
+  // active configuration load
+  // the first configuration copy after a reset loads the active configuration
+  // as a sweep would, in the cycle before fill_ready can rise
+  logic config_landed;
+  logic scale_gclk;
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      config_landed <= 1'b0;
+    else
+      config_landed <= cfg_valid;
+  end
+
+  assign cfg_load = (head_valid && head_kind == KIND_SWEEP && sweep_go) || (cfg_valid && !config_landed);
+
+  clock_gate u_scale_gate (
+    .clk(clk),
+    .en(cfg_load || !rst_n),
+    .test_en(scan_en),
+    .gclk(scale_gclk)
+  );
+
+  always_ff @(posedge scale_gclk) begin
     if (!rst_n) begin
       scale_fat <= '0;
       scale_long <= '0;
-    end else if (cfg_load) begin
+    end else begin
       scale_fat <= cfg_scales[7:0];
       scale_long <= cfg_scales[15:8];
     end

@@ -3,6 +3,7 @@ module link_reader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic request_valid,
   input  logic request_buffer,
@@ -55,9 +56,25 @@ module link_reader
         word_addr[b] <= element_index[7:1];
       else if (write_valid && write_buffer == 1'(b))
         word_addr[b] <= write_addr;
-      if (write_valid && write_buffer == 1'(b))
-        link_wdata[b*64 +: 64] <= write_data;
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic wdata_gclk;
+    logic [63:0] wdata;
+
+    clock_gate u_wdata_gate (
+      .clk(clk),
+      .en(write_valid && write_buffer == 1'(b)),
+      .test_en(scan_en),
+      .gclk(wdata_gclk)
+    );
+
+    always_ff @(posedge wdata_gclk) begin
+      wdata <= write_data;
+    end
+
+    assign link_wdata[b*64 +: 64] = wdata;
   end
 
   assign link_addr = {1'b0, word_addr[1], 1'b0, word_addr[0]};
@@ -108,6 +125,7 @@ module link_reader
 
   // broadcast register
   logic [63:0] word;
+  logic broadcast_gclk;
   logic broadcast_valid;
   logic [31:0] broadcast_element;
   logic broadcast_conj;
@@ -121,19 +139,38 @@ module link_reader
       broadcast_valid <= read_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      broadcast_element <= read_half ? word[63:32] : word[31:0];
-      broadcast_conj <= read_conj;
-    end
+  clock_gate u_broadcast_gate (
+    .clk(clk),
+    .en(read_valid),
+    .test_en(scan_en),
+    .gclk(broadcast_gclk)
+  );
+
+  always_ff @(posedge broadcast_gclk) begin
+    broadcast_element <= read_half ? word[63:32] : word[31:0];
+    broadcast_conj <= read_conj;
   end
 
   // lane copies
-  always_ff @(posedge clk) begin
-    if (broadcast_valid) begin
-      lane_element <= {LANES{broadcast_element}};
-      lane_conj <= {LANES{broadcast_conj}};
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic copy_gclk;
+    logic [31:0] element;
+    logic conj;
+
+    clock_gate u_copy_gate (
+      .clk(clk),
+      .en(broadcast_valid),
+      .test_en(scan_en),
+      .gclk(copy_gclk)
+    );
+
+    always_ff @(posedge copy_gclk) begin
+      element <= broadcast_element;
+      conj <= broadcast_conj;
     end
+
+    assign lane_element[k*32 +: 32] = element;
+    assign lane_conj[k] = conj;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module mac_lane
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [VECTOR_BITS-1:0] read_data,
   input  logic read_vector,
@@ -31,11 +32,18 @@ module mac_lane
 );
 
   // next vector
+  logic next_vector_gclk;
   logic [VECTOR_BITS-1:0] next_vector;
 
-  always_ff @(posedge clk) begin
-    if (read_vector)
-      next_vector <= read_data;
+  clock_gate u_next_vector_gate (
+    .clk(clk),
+    .en(read_vector),
+    .test_en(scan_en),
+    .gclk(next_vector_gclk)
+  );
+
+  always_ff @(posedge next_vector_gclk) begin
+    next_vector <= read_data;
   end
 
   // reference prefetch
@@ -114,12 +122,19 @@ module mac_lane
     v_long <= ctl_long;
   end
 
+  logic vector_gclk;
   logic [VECTOR_BITS-1:0] vector;
   logic signed [REF_WIDTH-1:0] reference;
 
-  always_ff @(posedge clk) begin
-    if (v_first)
-      vector <= next_vector;
+  clock_gate u_vector_gate (
+    .clk(clk),
+    .en(v_first),
+    .test_en(scan_en),
+    .gclk(vector_gclk)
+  );
+
+  always_ff @(posedge vector_gclk) begin
+    vector <= next_vector;
   end
 
   always_ff @(posedge clk) begin
@@ -176,6 +191,7 @@ module mac_lane
   end
 
   // stage m1 partial products
+  logic m1_gclk;
   logic m1_valid;
   logic m1_load;
   logic m1_last;
@@ -191,7 +207,14 @@ module mac_lane
       m1_valid <= s_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_m1_gate (
+    .clk(clk),
+    .en(s_valid),
+    .test_en(scan_en),
+    .gclk(m1_gclk)
+  );
+
+  always_ff @(posedge m1_gclk) begin
     m1_load <= s_load;
     m1_last <= s_last;
     m1_row <= s_row;
@@ -206,6 +229,7 @@ module mac_lane
   assign link_re = element[15:0];
   assign link_im = element[31:16];
 
+  logic m2_gclk;
   logic m2_valid;
   logic m2_load;
   logic m2_last;
@@ -228,7 +252,14 @@ module mac_lane
       m2_valid <= m1_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_m2_gate (
+    .clk(clk),
+    .en(m1_valid),
+    .test_en(scan_en),
+    .gclk(m2_gclk)
+  );
+
+  always_ff @(posedge m2_gclk) begin
     m2_load <= m1_load;
     m2_last <= m1_last;
     m2_row <= m1_row;
@@ -259,6 +290,7 @@ module mac_lane
                       + (33'(ad_low) ^ flip) + ({ad_high[23], ad_high, 8'd0} ^ flip)
                       + {31'd0, m2_conj, 1'b0};
 
+  logic n_gclk;
   logic n_valid;
   logic n_load;
   logic n_last;
@@ -275,7 +307,14 @@ module mac_lane
       n_valid <= m2_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_n_gate (
+    .clk(clk),
+    .en(m2_valid),
+    .test_en(scan_en),
+    .gclk(n_gclk)
+  );
+
+  always_ff @(posedge n_gclk) begin
     n_load <= m2_load;
     n_last <= m2_last;
     n_row <= m2_row;
@@ -292,6 +331,7 @@ module mac_lane
   assign aligned_re = $signed({(SUM_WIDTH-10)'(n_product_re), 10'd0}) >>> n_shift;
   assign aligned_im = $signed({(SUM_WIDTH-10)'(n_product_im), 10'd0}) >>> n_shift;
 
+  logic c_gclk;
   logic [2:0] c_enable;
   logic c_load;
   logic c_last;
@@ -308,7 +348,14 @@ module mac_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_c_gate (
+    .clk(clk),
+    .en(n_valid),
+    .test_en(scan_en),
+    .gclk(c_gclk)
+  );
+
+  always_ff @(posedge c_gclk) begin
     c_load <= n_load;
     term_re <= n_conj ? -aligned_re : aligned_re;
     term_im <= n_conj ? -aligned_im : aligned_im;
@@ -318,19 +365,32 @@ module mac_lane
   logic signed [SUM_WIDTH-1:0] sum_re [3];
   logic signed [SUM_WIDTH-1:0] sum_im [3];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (c_enable[i]) begin
-        sum_re[i] <= c_load ? term_re : sum_re[i] + term_re;
-        sum_im[i] <= c_load ? term_im : sum_im[i] + term_im;
-      end
+  for (genvar i = 0; i < 3; i++) begin : g_row
+    logic sum_gclk;
+    logic signed [SUM_WIDTH-1:0] re;
+    logic signed [SUM_WIDTH-1:0] im;
+
+    clock_gate u_sum_gate (
+      .clk(clk),
+      .en(c_enable[i]),
+      .test_en(scan_en),
+      .gclk(sum_gclk)
+    );
+
+    always_ff @(posedge sum_gclk) begin
+      re <= c_load ? term_re : re + term_re;
+      im <= c_load ? term_im : im + term_im;
     end
+
+    assign sum_re[i] = re;
+    assign sum_im[i] = im;
   end
 
   // snapshot
   // taken one cycle after the last add, on the edge where row 0 of the next
   // group loads, so it still sees the finished sum
   logic snap_take;
+  logic snap_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,10 +402,16 @@ module mac_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_take)
-      for (int i = 0; i < 3; i++)
-        snap_sum[2*i*SUM_WIDTH +: 2*SUM_WIDTH] <= {sum_im[i], sum_re[i]};
+  clock_gate u_snap_gate (
+    .clk(clk),
+    .en(snap_take),
+    .test_en(scan_en),
+    .gclk(snap_gclk)
+  );
+
+  always_ff @(posedge snap_gclk) begin
+    for (int i = 0; i < 3; i++)
+      snap_sum[2*i*SUM_WIDTH +: 2*SUM_WIDTH] <= {sum_im[i], sum_re[i]};
   end
 
 endmodule

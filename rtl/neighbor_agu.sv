@@ -3,6 +3,7 @@ module neighbor_agu
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [15:0] cfg_geometry,
   input  logic cfg_load,
@@ -29,6 +30,7 @@ module neighbor_agu
   logic [4:0] field_end [4];
   logic [7:0] below_end [4];
   logic [7:0] field_mask [4];
+  logic mask_gclk;
 
   always_comb begin
     field_end[0] = 5'(cfg_geometry[3:0]);
@@ -39,13 +41,20 @@ module neighbor_agu
         below_end[mu][b] = 5'(b) < field_end[mu];
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_mask_gate (
+    .clk(clk),
+    .en(cfg_load || !rst_n),
+    .test_en(scan_en),
+    .gclk(mask_gclk)
+  );
+
+  always_ff @(posedge mask_gclk) begin
     if (!rst_n) begin
       field_mask[0] <= 8'h03;
       field_mask[1] <= 8'h0c;
       field_mask[2] <= 8'h30;
       field_mask[3] <= 8'hc0;
-    end else if (cfg_load) begin
+    end else begin
       field_mask[0] <= below_end[0];
       for (int mu = 1; mu < 4; mu++)
         field_mask[mu] <= below_end[mu] & ~below_end[mu-1];
@@ -85,6 +94,7 @@ module neighbor_agu
   // bank per lane
   logic [3:0] residue;
   logic [4:0] bank_sum [LANES];
+  logic read_gclk;
 
   assign residue = 4'(issue_neighbor % 8'd12);
 
@@ -100,15 +110,20 @@ module neighbor_agu
       read_valid <= issue_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      read_addr <= issue_neighbor;
-      read_prefetch <= issue_prefetch;
-      read_first <= issue_first;
-      read_long <= issue_long;
-      for (int k = 0; k < LANES; k++)
-        read_bank[k*4 +: 4] <= bank_sum[k] >= 5'd12 ? 4'(bank_sum[k] - 5'd12) : bank_sum[k][3:0];
-    end
+  clock_gate u_read_gate (
+    .clk(clk),
+    .en(issue_valid),
+    .test_en(scan_en),
+    .gclk(read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    read_addr <= issue_neighbor;
+    read_prefetch <= issue_prefetch;
+    read_first <= issue_first;
+    read_long <= issue_long;
+    for (int k = 0; k < LANES; k++)
+      read_bank[k*4 +: 4] <= bank_sum[k] >= 5'd12 ? 4'(bank_sum[k] - 5'd12) : bank_sum[k][3:0];
   end
 
 endmodule

@@ -3,6 +3,8 @@ module output_stage
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_early,
+  input  logic scan_en,
   input  logic snap_valid,
   input  logic [LANES*6*SUM_WIDTH-1:0] snap_sum,
   input  logic [LANES*REF_WIDTH-1:0] snap_ref,
@@ -81,6 +83,7 @@ module output_stage
 
   // stage a: lane registers
 
+  logic a_gclk;
   logic a_valid;
   logic [SUM_WIDTH-1:0] a_sum [6];
   logic signed [11:0] a_base;
@@ -95,7 +98,14 @@ module output_stage
       a_valid <= |pick;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_a_gate (
+    .clk(clk),
+    .en(pick != '0),
+    .test_en(scan_en),
+    .gclk(a_gclk)
+  );
+
+  always_ff @(posedge a_gclk) begin
     for (int q = 0; q < 6; q++)
       a_sum[q] <= lane_sum[q*SUM_WIDTH +: SUM_WIDTH];
     a_base <= lane_base;
@@ -139,6 +149,7 @@ module output_stage
     underflow = (a_limit != 6'd0) && !(|(magnitude_or & underflow_mask));
   end
 
+  logic b_gclk;
   logic b_valid;
   logic [SUM_WIDTH-1:0] b_sum [6];
   logic signed [11:0] b_base;
@@ -155,7 +166,14 @@ module output_stage
       b_valid <= a_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_b_gate (
+    .clk(clk),
+    .en(a_valid),
+    .test_en(scan_en),
+    .gclk(b_gclk)
+  );
+
+  always_ff @(posedge b_gclk) begin
     b_sum <= a_sum;
     b_base <= a_base;
     b_bit_length <= bit_length;
@@ -197,6 +215,7 @@ module output_stage
       exponent = b_base + 12'(b_bit_length);
   end
 
+  logic c_gclk;
   logic c_valid;
   logic [15:0] c_quotient [6];
   logic [5:0] c_guard;
@@ -218,7 +237,14 @@ module output_stage
       c_valid <= b_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_c_gate (
+    .clk(clk),
+    .en(b_valid),
+    .test_en(scan_en),
+    .gclk(c_gclk)
+  );
+
+  always_ff @(posedge c_gclk) begin
     c_quotient <= quotient;
     c_guard <= guard;
     c_sticky <= sticky;
@@ -275,6 +301,7 @@ module output_stage
       final_exponent = c_exponent;
   end
 
+  logic d_gclk;
   logic d_valid;
   logic [ENTRY_BITS-1:0] d_entry;
 
@@ -285,7 +312,14 @@ module output_stage
       d_valid <= c_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_d_gate (
+    .clk(clk),
+    .en(c_valid),
+    .test_en(scan_en),
+    .gclk(d_gclk)
+  );
+
+  always_ff @(posedge d_gclk) begin
     d_entry <= {c_site, c_rhs, final_exponent, mantissa[5], mantissa[4], mantissa[3],
                 mantissa[2], mantissa[1], mantissa[0]};
   end
@@ -301,10 +335,9 @@ module output_stage
   logic [ENTRY_BITS-1:0] head;
   logic push;
   logic pop;
-  logic result_valid;
 
   assign push = d_valid;
-  assign pop = fifo_count != '0 && (!result_valid || res_ready);
+  assign pop = fifo_count != '0 && (!res_valid || res_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,10 +356,22 @@ module output_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FIFO_DEPTH; i++)
-      if (push && write_select[i])
-        fifo[i] <= d_entry;
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic entry_gclk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .en(push && write_select[i]),
+      .test_en(scan_en),
+      .gclk(entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      entry <= d_entry;
+    end
+
+    assign fifo[i] = entry;
   end
 
   always_comb begin
@@ -339,25 +384,30 @@ module output_stage
     !(push && !pop && fifo_count == FULL_COUNT));
 
   // result port
-  // the synchronized reset is itself a register, and gating with it keeps a
-  // result from leaving at the first edge of a reset
+  // res_valid clears on the early reset, a cycle ahead of the logic, and stays
+  // clear until the logic has left reset, so no result leaves while it is in reset
 
+  logic result_gclk;
   logic [WORD_BITS-1:0] res_word;
 
-  assign res_valid = result_valid && rst_n;
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      result_valid <= 1'b0;
+    if (!rst_n_early || !rst_n)
+      res_valid <= 1'b0;
     else if (pop)
-      result_valid <= 1'b1;
+      res_valid <= 1'b1;
     else if (res_ready)
-      result_valid <= 1'b0;
+      res_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop)
-      {res_site, res_rhs, res_word} <= head;
+  clock_gate u_result_gate (
+    .clk(clk),
+    .en(pop),
+    .test_en(scan_en),
+    .gclk(result_gclk)
+  );
+
+  always_ff @(posedge result_gclk) begin
+    {res_site, res_rhs, res_word} <= head;
   end
 
   assign res_data = {{128-WORD_BITS{1'b0}}, res_word};
@@ -374,6 +424,6 @@ module output_stage
   end
 
   assign empty = !(|pick) && !a_valid && !b_valid && !c_valid && !d_valid
-                 && fifo_count == '0 && !result_valid && !res_fire;
+                 && fifo_count == '0 && !res_valid && !res_fire;
 
 endmodule

@@ -3,6 +3,7 @@ module read_crossbar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic read_valid,
   input  logic [7:0] read_addr,
@@ -85,18 +86,24 @@ module read_crossbar
   end
 
   // stage r row selects
+  logic select_gclk;
   logic [ROW_BANKS-1:0] row_select [2][LANES];
   logic lane_row [LANES];
 
-  always_ff @(posedge clk) begin
-    if (a_vector || a_prefetch) begin
-      for (int k = 0; k < LANES; k++) begin
-        for (int b = 0; b < ROW_BANKS; b++) begin
-          row_select[0][k][b] <= a_bank[k] == 4'(b);
-          row_select[1][k][b] <= a_bank[k] == 4'(b + ROW_BANKS);
-        end
-        lane_row[k] <= a_bank[k] >= 4'(ROW_BANKS);
+  clock_gate u_select_gate (
+    .clk(clk),
+    .en(a_vector || a_prefetch),
+    .test_en(scan_en),
+    .gclk(select_gclk)
+  );
+
+  always_ff @(posedge select_gclk) begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int b = 0; b < ROW_BANKS; b++) begin
+        row_select[0][k][b] <= a_bank[k] == 4'(b);
+        row_select[1][k][b] <= a_bank[k] == 4'(b + ROW_BANKS);
       end
+      lane_row[k] <= a_bank[k] >= 4'(ROW_BANKS);
     end
   end
 

@@ -3,6 +3,7 @@ module site_sequencer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic push_valid,
   input  logic push_buffer,
@@ -76,11 +77,25 @@ module site_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      sites[push_buffer] <= push_site;
-      site_neighbors[push_buffer*LINKS*8 +: LINKS*8] <= push_neighbors;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_gclk;
+    logic [7:0] site;
+    logic [LINKS*8-1:0] neighbors;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .en(push_valid && push_buffer == 1'(e)),
+      .test_en(scan_en),
+      .gclk(entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      site <= push_site;
+      neighbors <= push_neighbors;
     end
+
+    assign sites[e] = site;
+    assign site_neighbors[e*LINKS*8 +: LINKS*8] = neighbors;
   end
 
   push_into_busy_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -308,15 +323,27 @@ module site_sequencer
   assign site_end_buffer = tail_entry;
 
   // status
+  logic count_gclk;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stat_idle <= 1'b1;
-      stat_sites_done <= '0;
-    end else begin
+    else
       stat_idle <= site_valid == '0 && output_empty;
-      if (site_sent)
-        stat_sites_done <= stat_sites_done + 16'd1;
-    end
+  end
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .en(site_sent || !rst_n),
+    .test_en(scan_en),
+    .gclk(count_gclk)
+  );
+
+  always_ff @(posedge count_gclk) begin
+    if (!rst_n)
+      stat_sites_done <= '0;
+    else
+      stat_sites_done <= stat_sites_done + 16'd1;
   end
 
 endmodule
