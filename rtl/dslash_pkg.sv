@@ -1,7 +1,7 @@
 package dslash_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = 4;
   localparam int GROUPS = 12 / LANES;
   localparam int OUT_DEPTH = 2 * LANES;
 
