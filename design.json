@@ -20,28 +20,96 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk0", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk1", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk2", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk3", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dslash_tile_tb",
-    "files": ["tb/dslash_tile_tb.sv"],
+    "files": [
+      "tb/dslash_scoreboard_pkg.sv",
+      "tb/dslash_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=backpressure",
+      "+test=neighbors",
+      "+test=sweeps",
+      "+test=cases",
+      "+test=apb",
+      "+test=reset_clk",
+      "+test=reset_pclk",
+      "+test=reset_both",
+      "+test=shift"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dslash_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc", "constraints/capture.sdc"]},
-  "goal": {"figure": "lane_site_cycles", "claimed": 1728},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/capture.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_site_cycles",
+    "claimed": 1728
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
