@@ -462,7 +462,152 @@ def point_source():
     return case
 
 
-CASES = [random_small, rounding, exponent_limits, conjugate_min, geometry, stale_window, point_source]
+# field_ends
+
+def field_ends():
+    case = Case("field_ends", 8)
+    rng = case.rng
+
+    def random_vector(neighbor, rhs):
+        return random_mantissas(rng), rng.randint(-3, 3)
+
+    # every field ends at bit 5 and at bit 7 in some phase, and kx + ky + kz
+    # + kt stays below 8 in most, so the address bits above must be kept
+    phases = [
+        ((1, 4, 0, 0), 0xE5),
+        ((6, 1, 0, 0), 0xB6),
+        ((5, 0, 2, 0), 0x9F),
+        ((4, 1, 0, 2), 0xDA),
+        ((7, 0, 1, 0), 0x81),
+        ((0, 8, 0, 0), 0x3C),
+        ((0, 4, 0, 4), 0x6B),
+        ((0, 0, 8, 0), 0xF0),
+    ]
+    scales = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in phases]
+    scales[0] = (-128, 127)
+    scales[1] = (127, -128)
+
+    case.sweep(geometry=phases[0][0], scales=scales[0])
+    for number, (extents_log2, site) in enumerate(phases):
+        case.load_neighbors(site, random_vector)
+
+        # the next configuration lands before the site's link set and applies
+        # only from the sweep after the site. it is written behind the vector
+        # beats, which cannot all pass the fill port before the last sweep has
+        # taken effect, so that sweep cannot load it.
+        if number + 1 < len(phases):
+            case.apb(GEOMETRY_OFFSET, model.geometry_register(phases[number + 1][0]))
+            case.apb(LINK_SCALE_OFFSET, scale_register(*scales[number + 1]))
+
+        case.site(site, random_link_set(rng))
+        if number + 1 < len(phases):
+            case.beat(SWEEP, 0, 0)
+            case.geometry = phases[number + 1][0]
+
+    assert case.tile.active_geometry == model.geometry_register(phases[-1][0])
+    return case
+
+
+# renormalization
+
+# fat forward links of the four dimensions, each a real diagonal matrix, so a
+# part of component i sums 32767 (h0 + h1 + h2) + low over the four neighbors
+DIAGONAL_WEIGHTS = (32767, 32767, 32767, 1)
+RENORMALIZATION_SCALES = (-100, -90)
+
+
+def diagonal_parts(target):
+    high = round(target / 32767)
+    low = target - 32767 * high
+    parts = []
+    for _ in range(3):
+        part = max(-32768, min(32767, high))
+        parts.append(part)
+        high -= part
+    assert high == 0 and -32768 <= low <= 32767, target
+    return parts + [low]
+
+
+def diagonal_elements():
+    elements = zero_link_set()
+    for mu, weight in enumerate(DIAGONAL_WEIGHTS):
+        set_link(elements, 4 * mu, [[(weight if i == j else 0, 0) for j in range(3)] for i in range(3)])
+    return elements
+
+
+def summed_site(case, site, sums_of, reference_of):
+    """One site whose six sums of RHS r are sums_of[r] and whose reference is reference_of[r].
+
+    The long links are zero and their scale sits 10 above the fat scale, and all neighbors of an RHS
+    share one exponent, so each fat term is its plain product.
+    """
+    fat, long = RENORMALIZATION_SCALES
+    assert long == fat + 10
+    neighbors = case.neighbors(site)
+    sources = {neighbors[4 * mu]: mu for mu in range(4)}
+    assert len(sources) == 4
+    parts = [[diagonal_parts(x) for x in sums] for sums in sums_of]
+
+    def vector_of(neighbor, rhs):
+        exponent = reference_of[rhs] - long
+        if neighbor in sources:
+            return [parts[rhs][q][sources[neighbor]] for q in range(6)], exponent
+        return [0] * 6, exponent
+
+    case.load_neighbors(site, vector_of)
+    case.site(site, diagonal_elements())
+    for value, sums, reference in zip(case.trace_of(site), sums_of, reference_of):
+        assert list(value.sums) == sums and value.ref == reference, (site, value)
+
+
+def renormalization():
+    case = Case("renormalization", 9)
+    rng = case.rng
+    case.sweep(scales=RENORMALIZATION_SCALES)
+
+    # largest magnitudes of every bit length from 0 to 31, of both signs
+    sums_of = []
+    reference_of = []
+    largest_of = [(length, negative) for negative in (False, True) for length in range(32)]
+    largest_of += [(rng.randint(0, 31), rng.random() < 0.5) for _ in range(8)]
+    for length, negative in largest_of:
+        if length == 0:
+            largest = -1 if negative else 0
+            sums = [rng.choice([0, -1]) for _ in range(6)]
+        else:
+            magnitude = (1 << (length - 1)) + rng.randrange(1 << (length - 1))
+            largest = ~magnitude if negative else magnitude
+            sums = [rng.randrange(-(1 << (length - 1)), 1 << (length - 1)) for _ in range(6)]
+        sums[rng.randrange(6)] = largest
+        sums_of.append(sums)
+        reference_of.append(rng.randint(-80, 30))
+
+    # reference -104 - g puts the rounding point of an underflow at bit g + 1,
+    # so that one bit far below it decides between an exact half and just above
+    for slot in range(30):
+        sums_of.append([(1 << 30) + (1 << ((slot + 5 * q) % 30)) for q in range(6)])
+        reference_of.append(-134)
+    for slot in range(6):
+        sums_of.append([-3 * (1 << 29) + (1 << ((6 * slot + q) % 29)) for q in range(6)])
+        reference_of.append(-133)
+
+    sites = [0x00, 0x5A, 0xA7, 0x3D, 0xC6, 0x99, 0x6E, 0x12, 0xFB]
+    for number, site in enumerate(sites):
+        rows = slice(RHS_COUNT * number, RHS_COUNT * (number + 1))
+        summed_site(case, site, sums_of[rows], reference_of[rows])
+
+    values = [value for _, _, value in case.tile.trace]
+    lengths = {max(x if x >= 0 else ~x for x in v.sums).bit_length() for v in values}
+    assert set(range(32)) <= lengths
+    assert all(value.exponent == -128 and set(value.mantissas) == {1} for value in values[72:102])
+    assert all(value.exponent == -128 and set(value.mantissas) == {-1} for value in values[102:108])
+    return case
+
+
+CASES = [
+    random_small, rounding, exponent_limits, conjugate_min, geometry, stale_window, point_source,
+    field_ends, renormalization,
+]
 
 
 def build_cases():
