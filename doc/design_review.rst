@@ -51,7 +51,7 @@ specification, section Verification.
      - Writes to any neighbor of an accepted site wait until the site ends, and
        the reference is taken from the site's sixteen neighbors, so the
        shift is never negative and both reads agree.
-     - neighbor_writes
+     - neighbors
    * - R5
      - Sweep start, geometry and scales came over APB, unordered with the fill
        stream. A scale write landing mid-site misaligned the long links of the
@@ -59,7 +59,7 @@ specification, section Verification.
      - medium
      - SWEEP is a fill beat that waits for the accepted sites and then loads
        the configuration in fill order.
-     - sweep
+     - sweeps
    * - R6
      - 36 LINK beats back to back bring 72 words in 36 cycles into a
        single-port 64-bit macro, and half of the words are lost.
@@ -134,14 +134,14 @@ specification, section Verification.
      - high
      - The reference is the largest e + s over the site's own sixteen
        neighbors, and no running maximum is kept.
-     - sweep, neighbor_writes
+     - sweeps, neighbors, cases (stale_window)
    * - S2
      - With a running maximum per RHS, one large exponent written earlier in a
        sweep raised the reference of every later site, and sites with small
        vectors lost all their bits to shifts of up to 63.
      - high
      - As S1. The reference depends on the site's neighbors only.
-     - cases, workload
+     - cases (point_source), workload
    * - S3
      - Capture hold between groups depended on the four separately delivered
        scan clocks matching within 8 ps at the ports, which the chip does not
@@ -149,7 +149,8 @@ specification, section Verification.
      - medium
      - The test protocol pulses exactly one group's scan clock in each capture
        cycle.
-     - Scan chain simulation with capture in the sign-off run
+     - Scan chain simulation on the placed and final netlists: load, capture of
+       one group at a time, unload
 
 The first review also worked through and found sound the bank rotation at LANES 3,
 4 and 6, fill writes meeting bank reads, the link word packing and transposed

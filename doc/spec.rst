@@ -511,39 +511,19 @@ Size
 ----
 
 LANES is the sizing parameter, set in the package ``dslash_pkg`` to 3, 4 or 6.
-It is chosen at the first synthesis so that the placed-instance count comes
-nearest to 53,000. The placed-instance count is the number of standard cells
-after placement, with taps, end caps, buffers and clock cells included and
-fill and decap cells excluded.
+It is chosen so that the placed-instance count comes nearest to 53,000. The
+placed-instance count is the number of standard cells after placement, with
+taps, end caps, buffers and clock cells included and fill and decap cells
+excluded. The 14 macros are counted apart.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 30 28
-
-   * - LANES
-     - Cells before scan and repair
-     - Estimated placed instances
-     - Cycles per site
-   * - 3
-     - about 32,000
-     - about 44,000
-     - 576
-   * - 4
-     - about 37,000
-     - about 50,000
-     - 432
-   * - 6
-     - about 49,000
-     - about 63,000
-     - 288
-
-The cell figures are the plan's. The four lanes of LANES = 4 take 19,000 of
-its cells, so LANES = 3 saves one lane of about 4,750. The rows of the L hold about 105,000 um of row length outside the
-macros (28,400 um2 at a row height of 0.27 um), which at a tap every 25 um and
-two end caps per row segment gives about 9,000 taps and end caps. Clock cells
-and repair buffers are taken as 10% of the cells. Four lanes therefore come
-nearest to the target. The record of the first
-synthesis and placement will replace these estimates.
+The plan estimated 37,000 cells before scan and repair at LANES = 4, with
+19,000 in the four lanes. The first synthesis gave 48,190 cells at LANES = 4,
+because each lane carried wide enable multiplexers ahead of its registers.
+Clock gates in front of the wide register banks removed most of them. The
+placed counts after that change are 52,541 at LANES = 4 and 42,947 at
+LANES = 3, so LANES = 4 is used and a site takes 432 cycles. The clock tree,
+hold buffers and repair add to the count after placement. The run record
+"Choice of LANES" gives the runs and their commits.
 
 Verification
 ------------
@@ -565,9 +545,9 @@ the RTL, and its scoreboard is checked against the model on committed cases.
      - ``res_ready`` low long enough to use every output credit
    * - backpressure
      - Fill back-pressure and LINK beats back to back
-   * - neighbor_writes
+   * - neighbors
      - Writes to every neighbor of a site in flight, in each cycle of the site
-   * - sweep
+   * - sweeps
      - SWEEP while sites are in flight, with new geometry and scales
    * - cases
      - Geometry and exponent extremes, rounding carry, exponent saturation and
@@ -582,3 +562,12 @@ the RTL, and its scoreboard is checked against the model on committed cases.
        the clocks
    * - shift
      - Random scan patterns for shift power
+
+In the sign-off run of commit ``6485458`` (``--only
+design,bench,coverage,mutants``) the runs together reach 99.3% of the RTL's
+lines and 99.3% of its branches. Of the mutants that the sign-off command draws, 29 of 30 over all modules and
+19 of 20 in control logic are caught. The two survivors change behaviour only
+under an ``rst_n`` pulse of one cycle, which the Tile interface forbids (its
+minimum is four): a stuck reset term of ``res_valid`` in the output stage, and
+a link buffer bound by a SITE in the first cycle of reset. Neither is
+reachable with legal stimulus, so no test covers them.
