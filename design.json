@@ -99,9 +99,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/capture.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

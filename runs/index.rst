@@ -1,0 +1,71 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. WNS and TNS are setup at
+the SS corner in ``func``. Before the clock tree, timing uses ideal clocks and
+placement-estimated wires. Area is the design area that the layout reports
+(standard cells, taps and the 18,535 um2 of macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - A
+     - ``ba96338``
+     - place, LANES = 4
+     - +4.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - Choice of LANES
+   * - B
+     - ``ba96338``
+     - place, LANES = 3
+     - +7.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 24,748
+     - Choice of LANES
+   * - C
+     - ``3997c12``
+     - place, LANES = 3, clock gates
+     - +17.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - Choice of LANES
+   * - D
+     - ``3997c12``
+     - place, LANES = 4, clock gates
+     - +34.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - Choice of LANES
+   * - E
+     - ``4b9a57f``
+     - place (``make ci-flow``)
+     - +34.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 25,584
+     - this table
