@@ -27,7 +27,7 @@ placement-estimated wires. Area is the design area that the layout reports
      - not timed
      - not routed
      - not routed
-     - 
+     - 26,433
      - Choice of LANES
    * - B
      - ``ba96338``
@@ -47,7 +47,7 @@ placement-estimated wires. Area is the design area that the layout reports
      - not timed
      - not routed
      - not routed
-     - 
+     - 24,159
      - Choice of LANES
    * - D
      - ``3997c12``
@@ -57,7 +57,7 @@ placement-estimated wires. Area is the design area that the layout reports
      - not timed
      - not routed
      - not routed
-     - 
+     - 25,584
      - Choice of LANES
    * - E
      - ``4b9a57f``
