@@ -25,7 +25,7 @@ set_keep_registers
 read_rtl -top dslash_tile -language 1800-2017 {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 # results
 file mkdir $out_dir

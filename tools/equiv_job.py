@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import shutil
+import sys
+from pathlib import Path
+
+# the stitch's clock multiplexers pass A1, the functional clock, while test_mode is low
+CLOCK_MUX = re.compile(r"^ \S+ (scan_clock_mux_\S+) \((.*?)\);\n", re.M | re.S)
+FUNCTION_CLOCK_PIN = "A1"
+
+COMMON_KEYS = [
+    "golden_x: free",
+    "",
+    "# scan is held off, because the scan checks cover shift and capture",
+    "constants: {scan_en: 0, test_mode: 0}",
+    "",
+    "# the pulse guard is off, because it drops the hints of synthesis for a design with several clocks",
+    "# and refuses the clock gate copies and clock multiplexers of the layout, so glitches on clocks and",
+    "# resets go unchecked here",
+    "control_rule: off",
+    "",
+    "budget_wall_s: 600",
+]
+
+# the checker takes copies of a clock gate for one only where they share its clock net, which the
+# group clock multiplexers break, so the proof runs in three steps: the RTL against synthesis,
+# synthesis against the placed netlist with the multiplexers taken out, and that view against the
+# placed netlist itself
+JOBS = [
+    ("synthesis", ["reference.v", "reference.v.boxes"], ["synthesis.v", "reference.v.boxes"], [
+        "# synthesis leaves some register bits of the RTL without a partner, so registers are free",
+        "mode: replace",
+        "coarse_cells: true",
+        "hints: ['inputs/stages']",
+    ]),
+    ("function", ["synthesis.v"], ["function.v"], [
+        "registers: paired",
+        "# the stitch copies a clock gate for each scan group among its flops",
+        "cloned_gates: allow",
+    ]),
+    ("placed", ["function.v"], ["placed.v"], [
+        "registers: paired",
+    ]),
+]
+
+
+def read_header(netlist):
+    text = netlist.read_text()
+    header = re.search(r"^module\s+([A-Za-z_][\w$]*)\s*\(([^;]*)\);", text, re.M)
+    if not header:
+        sys.exit(f"equiv_job: {netlist} has no module header")
+    return text, header
+
+
+def without_ports(netlist, ports):
+    text, header = read_header(netlist)
+    names = [name.strip() for name in header.group(2).split(",")]
+    body = text[header.end():]
+    for port in ports:
+        if port not in names:
+            sys.exit(f"equiv_job: {netlist} has no port {port}")
+        names.remove(port)
+        body, count = re.subn(rf"^(\s*)output(\s[^;]*?\b{re.escape(port)}\s*;)", r"\1wire\2", body,
+                              count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"equiv_job: {netlist} does not declare the output {port}")
+    ports_text = ",\n    ".join(names)
+    return f"{text[:header.start()]}module {header.group(1)} ({ports_text});{body}"
+
+
+def without_clock_muxes(text):
+    sources = {}
+    for mux in CLOCK_MUX.finditer(text):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", mux.group(2))}
+        sources[pins["Y"]] = pins[FUNCTION_CLOCK_PIN]
+    if not sources:
+        sys.exit("equiv_job: the placed netlist has no scan clock multiplexer")
+    text = CLOCK_MUX.sub("", text)
+    return re.sub(r"\.(\w+)\(([\w$\[\]]+)\)",
+                  lambda pin: f".{pin.group(1)}({sources.get(pin.group(2), pin.group(2))})", text)
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the inputs and the jobs of the equivalence checks.")
+    parser.add_argument("--synthesis", type=Path, required=True, help="synthesized netlist")
+    parser.add_argument("--placed", type=Path, required=True, help="placed netlist")
+    parser.add_argument("--stages", type=Path, required=True, help="stages folder of the synthesis run")
+    parser.add_argument("--remove-port", action="append", default=[], help="output left out of the netlists")
+    parser.add_argument("--design", type=Path, default=Path("design.json"))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("work", type=Path, help="working folder, holding inputs/reference.v already")
+    parser.add_argument("libraries", type=Path, nargs="+")
+    args = parser.parse_args()
+
+    inputs = args.work / "inputs"
+    if not (inputs / "reference.v").exists():
+        sys.exit(f"equiv_job: {inputs / 'reference.v'} is missing")
+    if not (args.stages / "hints.lec").exists():
+        sys.exit(f"equiv_job: {args.stages} holds no hints.lec")
+
+    # netlists and stages
+    (inputs / "synthesis.v").write_text(without_ports(args.synthesis, args.remove_port))
+    placed = without_ports(args.placed, args.remove_port)
+    (inputs / "placed.v").write_text(placed)
+    (inputs / "function.v").write_text(without_clock_muxes(placed))
+    shutil.copytree(args.stages, inputs / "stages", dirs_exist_ok=True)
+
+    # jobs
+    design = json.loads(args.design.read_text())
+    for name, golden, candidate, keys in JOBS:
+        lines = [
+            "input_paths:",
+            f"  - {quoted(f'inputs/{file}' for file in golden)}",
+            f"  - {quoted(f'inputs/{file}' for file in candidate)}",
+            f"verilog_design1_top: {design['top']}",
+            f"verilog_design2_top: {design['top']}",
+            f"liberty_files: {quoted(library.resolve() for library in args.libraries)}",
+            f"clock: {quoted(clock['port'] for clock in design['clocks'])}",
+            f"threads: {args.threads}",
+            f"report_json: {name}.json",
+            f"log_file: {name}.log",
+            "",
+        ]
+        (args.work / f"{name}.yaml").write_text("\n".join(lines + keys + [""] + COMMON_KEYS) + "\n")
+
+
+if __name__ == "__main__":
+    main()
