@@ -1,10 +1,13 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 FLOW := build/flow
 LOGS := $(FLOW)/logs
 HASH := $(FLOW)/hash
+TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 NETLIST := $(FLOW)/synth/dslash_tile.v
+PLACED_NETLIST := $(FLOW)/place.v
 SCAN_SCRIPTS := $(wildcard flow/scan_replace.tcl flow/scan_stitch.tcl)
 
 export FLOW_RESULTS := $(FLOW)
@@ -12,6 +15,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow FORCE
+.PHONY: equiv check-scan early test-model function ci
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -64,3 +68,42 @@ ci-flow: check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# placed netlist
+$(PLACED_NETLIST): $(FLOW)/place.odb flow/netlist.tcl
+	@$(call run_stage,$(call layout,flow/netlist.tcl),netlist)
+
+equiv: $(PLACED_NETLIST)
+	@$(call run_stage,$(call prove_equivalence,$(FLOW)/synth,$(PLACED_NETLIST),$(FLOW)/equiv),equiv)
+	@$(call equivalence_verdicts,$(LOGS)/equiv.log)
+
+check-scan: $(PLACED_NETLIST)
+	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(PLACED_NETLIST)
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# sign-off runs: $(call signoff_run,NAME,OPTIONS,VERDICTS)
+# the verdict line is read as well as the exit code, because a partial or open run also exits 0
+SIGNOFF_CONFIG := signoff/dslash_tile.toml
+signoff_run = mkdir -p build/signoff && \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(2) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; } ; \
+	cat build/signoff/$(1).log && test $$status -eq 0 && tail -n 1 build/signoff/$(1).log | grep -Eq '^SIGNOFF ($(3))( |$$)' || \
+	{ echo "$(1): the verdict is not SIGNOFF $(3)"; exit 1; }
+
+early: $(FLOW)/place.odb
+	@$(call signoff_run,early,--early $(FLOW)/place.def,PARTIAL)
+
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+function:
+	@$(call signoff_run,function,--only $(FUNCTION_CHECKS),PARTIAL|OPEN)
+
+# quickest first, with the mutants last because they take minutes
+ci:
+	$(MAKE) test-model
+	$(MAKE) ci-flow
+	$(MAKE) check-scan
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) function
