@@ -1,0 +1,44 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on a damaged input and seen to
+fail, and passes on the real design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - check
+     - bad input
+     - outcome
+   * - ``make ci-flow`` log scan
+     - ``set_input_delay`` on a port that does not exist, added to
+       ``constraints/func.sdc``
+     - exit 1, naming SDC-002 in the synthesis log and STA-0366 in the
+       floorplan and placement logs
+   * - ``scripts/check_floorplan.py``
+     - ``u_bank3`` rotated to E in a copy of the placed DEF
+     - exit 1, reporting the rotation, two macro overlaps and 2,518 cells
+       inside halos
+   * - ``scripts/check_scan.py``
+     - two neighbouring cells of chain 7 swapped in the chain file; one cell
+       moved from chain 0 to chain 6; chain 23 cut after the first stage of
+       the clk reset synchronizer; 100 flops of group 3 moved onto the clock
+       of group 0
+     - exit 1 in each case, with wiring, group-leaving, first-stage and group
+       size violations
+   * - scan chain simulation (``tests/scan``)
+     - the same swapped chain order
+     - exit 1, a mismatch after the load of group 0
+   * - ``make equiv``
+     - one XOR2 of the placed netlist changed to XNOR2; the select inputs of a
+       group clock multiplexer swapped
+     - exit 2 (no answer, unmatched registers, naming the changed gate) and
+       exit 1 (not equivalent, naming the multiplexer)
+   * - model tests (``tests/test_model.py``)
+     - a model that conjugates by 16-bit negation; a model without the rounding
+       carry
+     - 10 failures each
+   * - testbench, ``cases`` run
+     - a case file with one expected result word changed
+     - BENCH FAIL
