@@ -14,7 +14,7 @@ export FLOW_RESULTS := $(FLOW)
 export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
-.PHONY: synth floorplan place check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim FORCE
 .PHONY: equiv check-scan early test-model function ci
 
 synth: $(NETLIST)
@@ -80,6 +80,10 @@ equiv: $(PLACED_NETLIST)
 check-scan: $(PLACED_NETLIST)
 	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(PLACED_NETLIST)
 
+scan-sim: $(PLACED_NETLIST)
+	python3 tests/scan/run_scan.py --netlist $(PLACED_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+		--build $(FLOW)/scan_sim --simulator "$(call gate_sim,scan_tb)"
+
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -104,6 +108,7 @@ ci:
 	$(MAKE) test-model
 	$(MAKE) ci-flow
 	$(MAKE) check-scan
+	$(MAKE) scan-sim
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) function
