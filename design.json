@@ -3,6 +3,7 @@
   "files": [
     "rtl/dslash_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/test_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",

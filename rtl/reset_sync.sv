@@ -20,7 +20,18 @@ module reset_sync (
   // the early reset leads the logic's reset by one cycle, so that the port
   // handshake registers are already clear when the logic enters reset.
   // test_mode bypasses both.
-  assign rst_n_early = test_mode ? rst_n_in : second_stage;
-  assign rst_n_out = test_mode ? rst_n_in : third_stage;
+  test_mux u_early_bypass (
+    .test_mode(test_mode),
+    .functional(second_stage),
+    .test(rst_n_in),
+    .y(rst_n_early)
+  );
+
+  test_mux u_bypass (
+    .test_mode(test_mode),
+    .functional(third_stage),
+    .test(rst_n_in),
+    .y(rst_n_out)
+  );
 
 endmodule
