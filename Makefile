@@ -14,7 +14,7 @@ export FLOW_RESULTS := $(FLOW)
 export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
-.PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim FORCE
+.PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
 .PHONY: equiv check-scan early test-model function ci
 
 synth: $(NETLIST)
@@ -84,6 +84,14 @@ scan-sim: $(PLACED_NETLIST)
 	python3 tests/scan/run_scan.py --netlist $(PLACED_NETLIST) --chains $(SCAN_CHAIN_FILE) \
 		--build $(FLOW)/scan_sim --simulator "$(call gate_sim,scan_tb)"
 
+# no control output may be unknown after both resets at their minimum lengths
+reset-sim:
+	@mkdir -p $(FLOW)/reset_sim
+	@$(call rtl_sim,reset_tb) $(RTL) models/fakeram_256x128.v models/fakeram_256x64.v tests/reset/reset_tb.sv \
+		> $(FLOW)/reset_sim/reset_sim.log 2>&1 || { tail -20 $(FLOW)/reset_sim/reset_sim.log; exit 1; }
+	@grep -h "reset_tb:\|reset simulation" $(FLOW)/reset_sim/reset_sim.log | tail -5
+	@grep -q "^reset simulation PASS" $(FLOW)/reset_sim/reset_sim.log
+
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -109,6 +117,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-scan
 	$(MAKE) scan-sim
+	$(MAKE) reset-sim
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) function

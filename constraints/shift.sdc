@@ -15,6 +15,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # the scan flops load SI while scan_en is high, so the checks on their D pins do not apply in this mode
 set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+# scan_en also holds the test enable of every register clock gate high, so the gates pass the clock whatever their enable, and the enable checks do not apply in this mode
+set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 
 # drivers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk scan_clk*}]

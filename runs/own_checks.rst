@@ -42,3 +42,7 @@ fail, and passes on the real design.
    * - testbench, ``cases`` run
      - a case file with one expected result word changed
      - BENCH FAIL
+   * - four-state reset simulation (``make reset-sim``)
+     - the reset of ``res_valid`` in the output stage removed in a copy of the
+       RTL
+     - exit 1, ``res_valid`` unknown in all 2,000 samples after the resets
