@@ -1430,7 +1430,7 @@ module dslash_tile_tb;
       // the first beats go out from the cycle in which rst_n rises
       if (round == 0) begin
         send_random_link_set();
-        send_site(pick_known_site(GEOMETRY_DEFAULT));
+        send_site(pick_known_site(board.active_geometry));
       end else begin
         send_sweep();
         send_random_link_set();
