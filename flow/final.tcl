@@ -1,0 +1,66 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+read_db $results/eco.odb
+source flow/scenes.tcl
+
+set block [ord::get_db_block]
+set final $results/final
+file mkdir $final
+
+# hand-off files
+# the netlist leaves out taps and fill, which have no function
+write_def $final/dslash_tile.def
+write_db $final/dslash_tile.odb
+set physical [lmap master [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] { get_name $master }]
+write_verilog -remove_cells [lsort -unique $physical] $final/dslash_tile.v
+
+# checks of the layout
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $final/antenna.rpt]
+if {$antenna_nets > 0} {
+    error "final: $antenna_nets nets break antenna rules"
+}
+drt::check_drc -output_file $final/route_drc.rpt
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/dslash_tile.spef
+read_spef $final/dslash_tile.spef
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format end
+    report_tns -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# clock arrival at registers and macros, by scene
+proc arrivals {pins scene} {
+    set late {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+        if {[regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock time]} {
+            lappend late $time
+        }
+    }
+    return $late
+}
+set macro_pins [get_pins -of_objects [get_cells -filter "is_memory == 1" *] -filter "is_clock == 1 && direction == input"]
+foreach {mode clocks} {func clk shift {scan_clk0 scan_clk1 scan_clk2 scan_clk3}} {
+    set_mode $mode
+    foreach scene [list ${mode}_ss ${mode}_ff] {
+        foreach clock $clocks {
+            set pins [get_pins -of_objects [get_cells -of_objects [all_registers -clock $clock -edge_triggered -clock_pins] -filter "is_memory == 0"] -filter "is_clock == 1"]
+            set times [arrivals $pins $scene]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts [format "final: %s %s registers %.1f to %.1f ps, mean %.1f ps" $scene $clock \
+                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+        }
+        if {$mode eq "func"} {
+            set times [arrivals $macro_pins $scene]
+            puts [format "final: %s macros %.1f to %.1f ps ahead of the mean" $scene \
+                [expr {$mean - [tcl::mathfunc::max {*}$times]}] [expr {$mean - [tcl::mathfunc::min {*}$times]}]]
+        }
+    }
+}
+set_mode func
+report_cell_shares final
+report_design_area
