@@ -15,7 +15,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model function ci
+.PHONY: equiv check-scan early test-model function ci signoff final-checks
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -65,6 +65,35 @@ ci-flow: check-floorplan
 		$(LOGS)/taps.log $(LOGS)/pins.log $(LOGS)/pdn.log $(LOGS)/place.log || \
 		{ echo "ci-flow: the logs above hold messages that fail the flow"; exit 1; }
 	@echo "ci-flow: synthesis through global placement is clean"
+
+# layout from the clock tree to GDS
+include flow/backend.mk
+
+FINAL_NETLIST := $(FINAL)/dslash_tile.v
+SIGNOFF_RUNS := dslash_tile dslash_tile-shift
+
+# sign-off: each configuration whole, one at a time, then the project's own checks of the final layout
+signoff: $(FINAL)/dslash_tile.gds
+	@status=0; \
+	for name in $(SIGNOFF_RUNS); do \
+		signoff run signoff/$$name.toml -j $(THREADS) --out build/signoff/$$name > build/signoff_$$name.log 2>&1; \
+		tail -1 build/signoff_$$name.log; \
+		tail -1 build/signoff_$$name.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || status=1; \
+	done; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+final-checks: $(FINAL)/dslash_tile.gds
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(FINAL)/dslash_tile.def --flow flow || status=1; \
+	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(FINAL_NETLIST) || status=1; \
+	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+		--build $(FLOW)/scan_sim_final --simulator "$(call gate_sim,scan_tb)" || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	python3 scripts/check_targets.py --log $(LOGS)/final.log --def $(FINAL)/dslash_tile.def || status=1; \
+	python3 scripts/bump_sources.py $(FINAL)/dslash_tile.def $(FLOW)/bumps.toml && \
+		cmp -s $(FLOW)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)

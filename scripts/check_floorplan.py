@@ -139,8 +139,11 @@ def main():
         w, h = sizes[master]
         if orient in {"W", "E", "FW", "FE"}:
             w, h = h, w
-        used += w * h
         kind = classes.get(master, "")
+        # fill and decap count as free area, as in the sign-off figure
+        if "SPACER" in kind or master.startswith(("FILLER", "DECAP")):
+            continue
+        used += w * h
         if kind.startswith("BLOCK"):
             macros.append((name, master, status, x, y, orient, w, h))
         elif "WELLTAP" in kind:
