@@ -82,7 +82,8 @@ alternate between the two layers of the edge and are spread evenly over the
 bus's section of the edge. The pin placement script applies this rule and
 writes the exact order and coordinates into the pin list handed to the
 router's owner, and that list, not this page, is the reference for the
-router's layout. Signals use M1 to M7 only, and M8 and M9 carry power.
+router's layout. The list of the current floorplan is committed beside these
+notes as ``pin_order.txt`` (edge, layer, pin, and the pin's centre in um). Signals use M1 to M7 only, and M8 and M9 carry power.
 
 Test controller
 ---------------

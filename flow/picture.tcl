@@ -11,4 +11,4 @@ read_def $final/dslash_tile.def
 
 # view
 # the supply mesh would cover the whole die at this size, so only signal wires, cells and macros are drawn
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $final/dslash_tile.png
+save_image -width 520 -display_option {Nets/Power false} -display_option {Nets/Ground false} $final/dslash_tile.png

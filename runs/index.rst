@@ -69,3 +69,13 @@ placement-estimated wires. Area is the design area that the layout reports
      - not routed
      - 25,584
      - this table
+   * - F
+     - ``cc0e6d3``
+     - routed, ECO, GDS, whole sign-off
+     - +23.6
+     - 0
+     - +14.7 (FF)
+     - 0 router violations
+     - 194 beyond a stock block
+     - 26,199 (7,730 of standard cells)
+     - First full pass

@@ -1,0 +1,92 @@
+First full pass (run F)
+=======================
+
+Run F took the placed design of commit ``cc0e6d3`` through the clock tree,
+routing, the ECO stage and the GDS merge (``make gds``, eight threads, 29
+minutes: tree 487 s, route 396 s, ECO 405 s, final 365 s, GDS 48 s), and
+then through the whole sign-off run of ``dslash_tile`` (37 minutes). The
+tree and routing scripts were revised while the run was in its first stage,
+so run F used the version before the one committed in ``f5aab90``. Run G is
+the same ``make gds`` on the committed scripts, into a folder of its own, to
+show that they rebuild the layout.
+
+Result
+------
+
+The sign-off verdict was FAIL with 24 checks passed and five failed: gatesim,
+ir, drc, electrical and record. Setup and hold passed in all three modes at
+SS, TT and FF.
+
+::
+
+    PASS  slack        51 of 51 items passed
+    PASS  clocks       36 of 36 items passed
+    PASS  routing      5 of 5 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.8925 % (at most 2.4), 18.2 mV at clkbuf_0__10398_ (91.638, 48.87)
+            fail drop/VSS: 2.8559 % (at most 2.4), 18 mV at clkbuf_0__10398_ (91.638, 49.14)
+    FAIL  drc          3 of 5 items passed
+            fail rule/M4.S.2: 146 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/M4.W.5: 48 of 'Min. horizontal width of M4 : 44nm' ...
+    FAIL  electrical   9 of 19 items passed
+            fail slew/func/SS: 9 pins over; worst scan_clock_mux_clk_1/B2 0.6938 ns (at most 0.32) ...
+            fail port_buffers: 19 ports meet logic with no buffer or pad between: scan_out[0] ...
+    FAIL  gatesim      20 of 22 items passed
+            fail synth/test=reset_clk: fails from seed2: BENCH FAIL ... bench fault: site 7
+            reads window entry (103, 10) of unknown content
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run F
+   * - setup slack, ``func`` SS
+     - +23.6 ps
+   * - hold slack, worst (FF)
+     - +14.7 ps
+   * - clock latency and skew, ``clk`` SS
+     - 329 ps, 49 ps
+   * - clock slew at the registers, TT
+     - 27 ps
+   * - port skew
+     - 33 ps
+   * - power in the steady window (7,776 ns)
+     - 28.2 mW, of which 11.4 mW macros and 3.4 mW clock
+   * - static IR drop at that power
+     - 2.89% (VDD), 2.86% (VSS)
+   * - router violations
+     - 0
+   * - DRC markers beyond a stock block's
+     - 194
+   * - placed instances (taps in, fill and macros out)
+     - 59,573
+   * - SLVT share, hold buffer area
+     - 3.4% of cells, 3.2% of cell area
+   * - shift edge separation, least of the four, SS and FF
+     - 2,426 ps and 2,442 ps
+
+Diagnosis and next fixes
+------------------------
+
+The gate-level failure is a bench fault, not a design fault. After ``rst_n``
+the first configuration copy becomes the active one, but the bench still
+picked the first site by the default geometry, so with some seeds it sent a
+site that read an entry written just before the reset. The bench now picks by
+the active geometry (commit after ``768cdbc``), and all eleven runs pass at
+RTL over seeds 1 to 4, ``reset_clk`` over seeds 1 to 8. The gate-level run was
+not repeated.
+
+The drop peaks at a clock root buffer in the densest logic beside the link
+buffers, about 35 um from the nearest bump of each rail. VDD and VSS bumps
+alternate on the 50 um array, so each rail is fed only every 71 um along the
+diagonal, through one 1.6 um M9 stripe a bump. Wider M8 and M9 stripes under
+each bump, or a second stripe pair, are the next change to the grid.
+
+The slew misses are on the ``test_mode`` net that feeds the group clock
+multiplexers and the ``scan_out`` gates. Case analysis holds ``test_mode`` in
+every mode, so repair leaves its net alone; the stitch must buffer it. The
+``scan_out`` gates drive their ports directly and need output buffers. The
+M4 width and spacing markers were not yet traced to their cause.
+
+The placed instance count is 12% over the specification's 53,000. With
+LANES = 3 it would land about as far below, so LANES = 4 stands.
