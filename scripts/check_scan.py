@@ -13,6 +13,7 @@ GROUP_SPREAD = 0.02
 CHAIN_SPREAD = 0.05
 
 BUFFER_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+NONINVERTING_CELL = re.compile(r"^(BUF|HB)")
 SCAN_FLOP_CELL = re.compile(r"^SDF")
 GATE_CELL = re.compile(r"^ICG")
 TEST_PORT = re.compile(r"^(test_mode|scan_en|scan_in|scan_clk)")
@@ -369,8 +370,11 @@ def main():
             if enable != ("port", "scan_en"):
                 flag("wiring", f"SE of {name} comes from {enable}, not scan_en")
             expected = ("pin", name, "QN")
+        # repair may put buffers between the gate and its port
         out_net = netlist.find(f"scan_out[{index}]")
         driver = netlist.driver.get(out_net)
+        while driver is not None and driver[0] == "pin" and NONINVERTING_CELL.match(netlist.cell(driver[1])):
+            driver = netlist.driver.get(netlist.net(driver[1], "A"))
         if driver is None or driver[0] != "pin" or not netlist.cell(driver[1]).startswith("AND"):
             flag("wiring", f"scan_out[{index}] is not driven by an AND cell")
         else:
