@@ -4,7 +4,8 @@ First full pass (run F)
 Run F took the placed design of commit ``cc0e6d3`` through the clock tree,
 routing, the ECO stage and the GDS merge (``make gds``, eight threads, 29
 minutes: tree 487 s, route 396 s, ECO 405 s, final 365 s, GDS 48 s), and
-then through the whole sign-off run of ``dslash_tile`` (37 minutes). The
+then through the whole sign-off runs of ``dslash_tile`` (37 minutes) and of
+its shift variant ``dslash_tile-shift`` (40 minutes), one after the other. The
 tree and routing scripts were revised while the run was in its first stage,
 so run F used the version before the one committed in ``f5aab90``. Run G is
 the same ``make gds`` on the committed scripts, into a folder of its own, to
@@ -64,6 +65,24 @@ SS, TT and FF.
      - 3.4% of cells, 3.2% of cell area
    * - shift edge separation, least of the four, SS and FF
      - 2,426 ps and 2,442 ps
+
+The shift variant failed drc, electrical and record on the same layout, with
+the same items. Its power and IR checks, which judge the shift workload,
+passed, and its gate-level runs passed with the mended bench.
+
+::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  power        8 of 8 items passed
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=7.1407 ir_drop_pct=0.568 workload_ns=3000 macro_power_mw=2.795
+
+Run G, ``make gds`` on the committed scripts of ``f5aab90`` into
+``build/flow_rebuild``, reached GDS in 39 minutes with 48,517 standard
+cells, 56,067 placed instances, 2.9% SLVT and hold buffers at 2.3% of the
+cell area, zero TNS in every scene by the layout's own timing, and the
+shift edges 2.4 ns apart; ``make final-checks`` passed on it. Run G was not
+taken through the sign-off command in this session.
 
 Diagnosis and next fixes
 ------------------------

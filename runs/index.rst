@@ -79,3 +79,13 @@ placement-estimated wires. Area is the design area that the layout reports
      - 194 beyond a stock block
      - 26,199 (7,730 of standard cells)
      - First full pass
+   * - G
+     - ``f5aab90``
+     - routed, ECO, GDS (rebuild from the committed scripts)
+     - TNS 0 by the layout's timing
+     - 0
+     - met by the layout's timing
+     - not judged
+     - not judged
+     - 25,950
+     - First full pass
