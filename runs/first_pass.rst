@@ -81,8 +81,11 @@ Run G, ``make gds`` on the committed scripts of ``f5aab90`` into
 ``build/flow_rebuild``, reached GDS in 39 minutes with 48,517 standard
 cells, 56,067 placed instances, 2.9% SLVT and hold buffers at 2.3% of the
 cell area, zero TNS in every scene by the layout's own timing, and the
-shift edges 2.4 ns apart; ``make final-checks`` passed on it. Run G was not
-taken through the sign-off command in this session.
+shift edges 2.4 ns apart; ``make final-checks`` passed on it. Of the sign-off
+command, only ``--only slack,electrical`` was run on run G: slack passed in
+all 51 items (setup +25.8 ps, hold +14.7 ps), and electrical showed the same
+two misses, with 48 pins of the ``test_mode`` net over at SS (0.83 ns) and 20
+``scan_out`` ports unbuffered.
 
 Diagnosis and next fixes
 ------------------------

@@ -81,10 +81,10 @@ placement-estimated wires. Area is the design area that the layout reports
      - First full pass
    * - G
      - ``f5aab90``
-     - routed, ECO, GDS (rebuild from the committed scripts)
-     - TNS 0 by the layout's timing
+     - routed, ECO, GDS (rebuild from the committed scripts), sign-off slack
+     - +25.8
      - 0
-     - met by the layout's timing
+     - +14.7 (FF)
      - not judged
      - not judged
      - 25,950
