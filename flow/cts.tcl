@@ -170,7 +170,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 # hold keeps 15 ps in hand for what routing and extraction change
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,7 +39,7 @@ global_route -start_incremental
 
 # sizing and hold repair
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # hold ends that repair leaves
 # each such end gets a delay cell of its own, at most three deep, since repair_timing gives up on a few ends in every round

@@ -17,7 +17,7 @@ report_worst_slack -min
 # repair on global routes
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

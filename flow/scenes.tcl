@@ -39,9 +39,15 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # cells for repair
-# the delay cells HB1xp67 to HB4xp67 are freed from the platform's bar on *xp* cells, because they pad hold in less area than buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL* ICG*}
-unset_dont_use {HB*xp67_ASAP7*}
+
+# hold repair with the delay cells
+# HB1xp67 to HB4xp67 pad hold in less area than buffers, but they are freed for hold repair alone, because setup and slew repair would take them for weak buffers
+proc repair_hold {margin} {
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold -hold_margin $margin
+    set_dont_use {HB*xp67_ASAP7*}
+}
 
 # SLVT share of the cells and hold buffer share of the cell area, taps and fill aside
 proc report_cell_shares {stage} {
