@@ -112,3 +112,11 @@ M4 width and spacing markers were not yet traced to their cause.
 
 The placed instance count is 12% over the specification's 53,000. With
 LANES = 3 it would land about as far below, so LANES = 4 stands.
+
+Two further points came out of the back-end trials. Reading ``shift.sdc`` on
+a built tree takes about 7.5 minutes, because it calls ``at_mean_arrival``
+once for each of about 300 ports; it is read four times a build, so taking the
+mean once per group would save about half an hour. The worst macro clock
+runs 79 ps ahead of its registers at SS after routing, just inside the 80 ps
+that the read path's budget allows, because routing adds up to about 40 ps to
+the lead estimated at the tree.
