@@ -71,3 +71,8 @@ corner = "SS"
 figure = "lane_site_cycles"
 value = "bench_site_cycles * bench_lanes"
 max = 1728
+
+# outline at 53% utilization of the frozen design, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 59200
