@@ -11,6 +11,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 # synthesis run: $(call synthesize,OUT_DIR,SDC,SOURCES)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
 
+# summary line of a synthesis log: cells, registers, area and the estimated clock margin
+synthesis_summary = grep -h "FLOW-040" $(1)
+
 # layout stage run: $(call layout,SCRIPT)
 layout = $(PNR) $(1)
 
