@@ -52,7 +52,7 @@ run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && \
 
 $(NETLIST): $(HASH)/synth.sha
 	@$(call run_stage,$(call synthesize,$(FLOW)/synth,constraints/func.sdc,$(RTL)),synth)
-	@grep -h "FLOW-040" $(LOGS)/synth.log
+	@$(call synthesis_summary,$(LOGS)/synth.log)
 
 $(FLOW)/%.odb: $(HASH)/%.sha
 	@$(call run_stage,$(call layout,flow/$*.tcl),$*)
