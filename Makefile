@@ -69,6 +69,27 @@ ci-flow: check-floorplan
 # layout from the clock tree to GDS
 include flow/backend.mk
 
+.PHONY: pin-order picture ir-maps
+
+# documents drawn from the layout and sign-off results at hand, which these targets never rebuild
+# RUN names the run that made those results, and the pictures carry it
+SUPPLY_SS := 0.63
+need_run = $(if $(RUN),,$(error name the run that made the results, as in make $@ RUN=G))
+
+pin-order:
+	python3 scripts/pin_order.py --def $(FINAL)/dslash_tile.def --out doc/pin_order.txt
+
+picture:
+	$(need_run)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FINAL)/dslash_tile.def doc/images/layout.png --run $(RUN)
+
+ir-maps:
+	$(need_run)
+	$(KLAYOUT_PYTHON) scripts/ir_map.py build/signoff/dslash_tile/ir doc/images/ir_func.png \
+		--supply $(SUPPLY_SS) --mode func --run $(RUN) --def $(FINAL)/dslash_tile.def --bumps signoff/bumps.toml
+	$(KLAYOUT_PYTHON) scripts/ir_map.py build/signoff/dslash_tile-shift/ir doc/images/ir_shift.png \
+		--supply $(SUPPLY_SS) --mode shift --run $(RUN) --def $(FINAL)/dslash_tile.def --bumps signoff/bumps.toml
+
 FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 

@@ -1,16 +1,14 @@
 BACKEND_INPUTS := flow/setup.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FINAL := $(FLOW)/final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OPENROAD ?= openroad
 
-.PHONY: cts route eco final gds picture
+.PHONY: cts route eco final gds
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
 final: $(FINAL)/dslash_tile.def
 gds: $(FINAL)/dslash_tile.gds
-picture: $(FINAL)/dslash_tile.png
 
 $(HASH)/cts.sha: $(FLOW)/place.odb FORCE
 	@$(call update_hash,$< flow/cts.tcl $(BACKEND_INPUTS))
@@ -30,7 +28,3 @@ $(FINAL)/dslash_tile.def: $(HASH)/final.sha
 
 $(FINAL)/dslash_tile.gds: $(FINAL)/dslash_tile.def flow/gds.py
 	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py $< $@,gds)
-
-# the picture is drawn without a display
-$(FINAL)/dslash_tile.png: $(FINAL)/dslash_tile.def flow/picture.tcl
-	@$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl,picture)
