@@ -425,9 +425,63 @@ Power grid and IR drop
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 straps
 between the signal tracks, and an M8 and M9 mesh under the bumps. The macro
-grids join each bank's M4 supply stripes from M5. VDD and VSS bumps alternate
-on a 50 um array, and the sign-off configuration lists their positions as feed
-points. Signals use M1 to M7 only.
+grids join each bank's M4 supply stripes from M5. Signals use M1 to M7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Layer
+     - Width (um)
+     - Pitch per rail (um)
+     - Sheet resistance per rail
+   * - M5
+     - 0.12
+     - 5.4
+     - 20.8 ohm/sq, vertical
+   * - M6
+     - 0.288
+     - 5.4
+     - 7.1 ohm/sq, horizontal
+   * - M7
+     - 0.544
+     - 10.88
+     - 8.0 ohm/sq, vertical
+   * - M8
+     - 1.6
+     - 10
+     - 2.5 ohm/sq, horizontal
+   * - M9
+     - 1.6
+     - 10
+     - 2.5 ohm/sq, vertical
+
+The sheet resistance per rail is the layer's 0.40 ohm/sq (M7 to M9, as the
+sign-off extraction reads them) times the pitch over the width.
+
+VDD and VSS bumps alternate on a 50 um array whose first bump sits at
+(24.2, 24.2) um, and a bump at column i and row j carries VDD where i + j is
+even. Each rail therefore has a bump only every 100 um along a row or column
+and 71 um on the diagonal. Every bump feeds its rail through a pad region of
+16 um by 16 um. A bump whose pad region would cross the die edge or the notch
+is not counted, which leaves 8 VDD and 8 VSS bumps. The M8 and M9 stripes of
+each rail lie 2.5 um either side of the bump rows and columns on a 10 um
+pitch, so every pad region covers two M9 stripes of its own rail and two of
+the other. The sign-off configuration gives each bump 16 feed points, every
+2 um along its two own M9 stripes, which stands for the via field under the
+pad. The feed points are generated from the final DEF.
+
+At 28 mW and 0.63 V each rail carries 45 mA, or 5.6 mA a bump. In the first
+full pass the grid had one 1.6 um stripe of each rail every 50 um on M8 and
+M9, which is 12.5 ohm/sq per rail, and one feed point every 6 um on a single
+stripe under each pad. The drop was then 4 mV next to the bumps and rose to
+18 mV over the lanes half way between two bumps of a rail, so the mesh, not
+the rails or the vias, set it. The 10 um pitch lowers the top mesh five times,
+to 2.5 ohm/sq per rail in each direction, while the two layers stay at 32%
+metal. With this mesh on the routed layout of run G (grid trial run I) the
+drop was 0.66% (VDD) and 0.79% (VSS) at 18.4 mW, a power taken without the
+added macro power. Scaled to 28 mW this is
+about 1.2%, half the limit.
 
 Static drop is linear in current, so the requirement of 3% per rail at 1.25
 times the peak power equals 3% / 1.25 = 2.4% at the peak power, which is the
@@ -462,7 +516,8 @@ sign-off is the requirement's figure less that share.
      - 0.13 + 2.69a
      - 0.07 + 0.11a
 
-The peak power and the drop of each workload will come from the IR runs.
+The peak power and the drop of each workload are given in the Integration
+notes, section Power, with the run that made them.
 
 Timing budgets
 --------------

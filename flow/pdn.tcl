@@ -8,15 +8,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# M7 straps are centred on tracks so that their edges fall between signal tracks; the M8 and M9 pairs run under the 50 um bump array, one rail each side of a bump centre
+# M7 straps are centred on tracks so that their edges fall between signal tracks. M8 and M9 carry each rail every 10 um, 2.5 um either side of the bump rows and columns, so that every 16 um bump pad lies over two stripes of its own rail.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.88 -offset 0.144
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 50 -offset 19.24
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch 50 -offset 19.24
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 9.54
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 9.54
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

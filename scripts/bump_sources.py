@@ -4,12 +4,40 @@ import argparse
 import re
 import sys
 
-PAD_POINTS_UM = (-6.0, 0.0, 6.0)
-PAIR_GAP_UM = 8.0
+BUMP_ORIGIN_UM = 24.2
+BUMP_PITCH_UM = 50.0
+PAD_UM = 16.0
+FEED_STEP_UM = 2.0
+
+
+def die_polygon(def_text):
+    match = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", def_text, re.M)
+    if not match:
+        sys.exit("bump_sources: no DIEAREA in the DEF")
+    points = [(int(x) / 1000, int(y) / 1000) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    return points
+
+
+def inside(polygon, x, y):
+    """Ray casting; a point on the outline counts as inside."""
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
+        if x1 == x2 and min(y1, y2) <= y <= max(y1, y2) and x == x1:
+            return True
+        if y1 == y2 and min(x1, x2) <= x <= max(x1, x2) and y == y1:
+            return True
+        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
+            crossings += 1
+    return crossings % 2 == 1
 
 
 def stripes(def_text, layer):
-    """{net: [(fixed, low, high)]} of the STRIPE shapes on one layer, in um."""
+    """{net: [(centre, width, low, high)]} of the STRIPE shapes of the supplies on one layer, in um."""
+    if "\nSPECIALNETS" not in def_text:
+        sys.exit("bump_sources: no SPECIALNETS in the DEF")
     section = def_text.split("\nSPECIALNETS", 1)[1].split("\nEND SPECIALNETS", 1)[0]
     found = {}
     for block in re.split(r"\n\s*- ", section)[1:]:
@@ -19,21 +47,10 @@ def stripes(def_text, layer):
             x1, y1 = int(x1) / 1000, int(y1) / 1000
             x2 = x1 if x2 == "*" else int(x2) / 1000
             y2 = y1 if y2 == "*" else int(y2) / 1000
-            vertical = x1 == x2
-            fixed = x1 if vertical else y1
-            low, high = sorted((y1, y2) if vertical else (x1, x2))
-            found.setdefault(net, []).append((fixed, low, high))
+            if x1 != x2:
+                sys.exit(f"bump_sources: a {layer} stripe of {net} is not vertical at ({x1}, {y1})")
+            found.setdefault(net, []).append((x1, int(width) / 1000, min(y1, y2), max(y1, y2)))
     return found
-
-
-def pair_centres(by_net):
-    """Centres of the VDD and VSS stripe pairs, one per bump column or row."""
-    centres = []
-    for fixed, _, _ in by_net["VDD"]:
-        partners = [other for other, _, _ in by_net["VSS"] if abs(other - fixed) < PAIR_GAP_UM]
-        if partners:
-            centres.append(round((fixed + partners[0]) / 2, 3))
-    return sorted(set(centres))
 
 
 def main():
@@ -43,36 +60,47 @@ def main():
     args = parser.parse_args()
 
     text = open(args.def_path).read()
+    die = die_polygon(text)
     columns = stripes(text, "M9")
-    rows = stripes(text, "M8")
-    for name, table in (("M9", columns), ("M8", rows)):
-        if set(table) != {"VDD", "VSS"}:
-            sys.exit(f"bump_sources: {name} stripes of VDD and VSS not found in {args.def_path}")
-    column_centres = pair_centres(columns)
-    row_centres = pair_centres(rows)
+    if set(columns) != {"VDD", "VSS"}:
+        sys.exit(f"bump_sources: M9 stripes of VDD and VSS not found in {args.def_path}")
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
 
     # a bump at column i and row j feeds VDD where i + j is even, VSS where it is odd
+    half = PAD_UM / 2
+    offsets = [FEED_STEP_UM * (k + 0.5) for k in range(-int(half // FEED_STEP_UM), int(half // FEED_STEP_UM))]
     sources = {"VDD": [], "VSS": []}
-    for i, x in enumerate(column_centres):
-        for j, y in enumerate(row_centres):
-            net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            strap = min(columns[net], key=lambda stripe: abs(stripe[0] - x))
-            if abs(strap[0] - x) > PAIR_GAP_UM:
-                continue
-            points = [(strap[0], y + offset) for offset in PAD_POINTS_UM if strap[1] <= y + offset <= strap[2]]
-            if len(points) == len(PAD_POINTS_UM):
-                sources[net].extend(points)
+    bumps = {"VDD": 0, "VSS": 0}
+    i = 0
+    while BUMP_ORIGIN_UM + i * BUMP_PITCH_UM + half <= width:
+        j = 0
+        while BUMP_ORIGIN_UM + j * BUMP_PITCH_UM + half <= height:
+            x = BUMP_ORIGIN_UM + i * BUMP_PITCH_UM
+            y = BUMP_ORIGIN_UM + j * BUMP_PITCH_UM
+            corners = [(x - half, y - half), (x + half, y - half), (x + half, y + half), (x - half, y + half)]
+            if all(inside(die, *corner) for corner in corners):
+                net = "VDD" if (i + j) % 2 == 0 else "VSS"
+                straps = [strap for strap in columns[net] if abs(strap[0] - x) <= half and strap[2] <= y - half and y + half <= strap[3]]
+                if len(straps) < 2:
+                    sys.exit(f"bump_sources: the {net} bump at ({x:.1f}, {y:.1f}) has {len(straps)} M9 stripes of its net under its pad")
+                for centre, _, _, _ in sorted(straps):
+                    sources[net].extend((centre, y + offset) for offset in offsets)
+                bumps[net] += 1
+            j += 1
+        i += 1
 
-    if not sources["VDD"] or not sources["VSS"]:
-        sys.exit("bump_sources: no bump lies on both stripe layers")
+    if not bumps["VDD"] or not bumps["VSS"]:
+        sys.exit("bump_sources: no bump pad lies inside the die")
     with open(args.output, "w") as stream:
-        stream.write(f"# generated by scripts/bump_sources.py from the placed DEF: do not edit\n")
-        stream.write(f"# {len(sources['VDD']) // 3} VDD and {len(sources['VSS']) // 3} VSS bumps, "
-                     f"three feed points on the M9 stripe under each pad\n\n[power]\n")
+        stream.write("# generated by scripts/bump_sources.py from the final DEF: do not edit\n")
+        stream.write(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps on a {BUMP_PITCH_UM:g} um array, "
+                     f"feed points every {FEED_STEP_UM:g} um on each M9 stripe of the bump's net under its {PAD_UM:g} um pad\n\n[power]\n")
         for net in ("VDD", "VSS"):
             points = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in sources[net])
             stream.write(f"sources.{net} = [{points}]\n")
-    print(f"bump_sources: {len(sources['VDD']) // 3} VDD and {len(sources['VSS']) // 3} VSS bumps")
+    print(f"bump_sources: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
+          f"{len(sources['VDD'])} and {len(sources['VSS'])} feed points")
 
 
 if __name__ == "__main__":
