@@ -68,6 +68,7 @@ ci-flow: check-floorplan
 
 # layout from the clock tree to GDS
 include flow/backend.mk
+include flow/views.mk
 
 .PHONY: pin-order picture ir-maps
 
@@ -102,6 +103,7 @@ signoff: $(FINAL)/dslash_tile.gds
 		tail -1 build/signoff_$$name.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || status=1; \
 	done; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 final-checks: $(FINAL)/dslash_tile.gds

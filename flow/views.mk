@@ -1,0 +1,53 @@
+VIEWS := $(FLOW)/views
+VIEWS_FLAT := $(FLOW)/views_flat
+VIEW_MODES := func shift capture
+VIEW_CORNERS := SS TT FF
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/dslash_tile_$(mode).sdc)
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dslash_tile_$(mode)_$(corner).lib))
+VIEW_COPIES := $(addprefix $(VIEWS)/dslash_tile,.gds .v .spef _scan_chains.tsv)
+VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/dslash_tile.lef $(VIEW_SDC) $(VIEW_LIBERTY)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
+
+check_views = mkdir -p $(LOGS) && \
+	{ python3 scripts/check_views.py $(VIEWS) $(VIEWS_FLAT) --def $(FINAL)/dslash_tile.def > $(LOGS)/check_views.log 2>&1; \
+	status=$$?; cat $(LOGS)/check_views.log; exit $$status; }
+
+.PHONY: views check-views
+
+# every view, then the check that holds them to one another and to the flat block
+views: $(VIEW_FILES)
+	@$(check_views)
+
+check-views:
+	@$(check_views)
+
+$(HASH)/views_lef.sha: $(FINAL)/dslash_tile.def FORCE
+	@$(call update_hash,$(FINAL)/dslash_tile.odb flow/views/lef.tcl)
+
+$(HASH)/views_sdc.sha: $(FINAL)/dslash_tile.def FORCE
+	@$(call update_hash,$(FINAL)/dslash_tile.odb $(FINAL)/dslash_tile.spef flow/views/sdc.tcl $(VIEW_CONSTRAINTS))
+
+$(HASH)/views_timing.sha: $(FINAL)/dslash_tile.def FORCE
+	@$(call update_hash,$(FINAL)/dslash_tile.odb $(FINAL)/dslash_tile.spef flow/views/timing.tcl $(VIEW_CONSTRAINTS))
+
+# copies of the final stage's files
+$(VIEWS)/dslash_tile.gds: $(FINAL)/dslash_tile.gds
+	@mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/dslash_tile.v $(VIEWS)/dslash_tile.spef: $(VIEWS)/%: $(FINAL)/dslash_tile.def
+	@mkdir -p $(VIEWS) && cp $(FINAL)/$* $@
+
+$(VIEWS)/dslash_tile_scan_chains.tsv: $(FINAL)/dslash_tile.def
+	@mkdir -p $(VIEWS) && cp $(SCAN_CHAIN_FILE) $@
+
+$(VIEWS)/dslash_tile.lef: $(HASH)/views_lef.sha
+	@$(call run_stage,$(call layout,flow/views/lef.tcl),views_lef)
+
+# the three modes come from one session, so that each port budget counts from its reference register at every corner
+$(VIEW_SDC) &: $(HASH)/views_sdc.sha
+	@$(call run_stage,$(call layout,flow/views/sdc.tcl),views_sdc)
+
+# one session for each mode and corner
+$(VIEWS)/dslash_tile_%.lib: $(HASH)/views_timing.sha
+	@$(call run_stage,VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+		$(call layout,flow/views/timing.tcl),views_$*)
