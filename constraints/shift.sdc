@@ -37,9 +37,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
+# group references
+# each group's reference register is found once and serves all of the group's ports, because a search retimes the design and reads every register's clock arrival
+set scan_reference {}
+foreach g {0 1 2 3} {
+    dict set scan_reference $g [at_mean_arrival scan_clk$g]
+}
+
 # chain ports
 foreach g {0 1 2 3} {
-    set outside [at_mean_arrival scan_clk$g]
+    set outside [dict get $scan_reference $g]
     set chains [lmap c {0 1 2 3 4 5} { expr {6 * $g + $c} }]
     set inputs [get_ports [lmap c $chains { string cat scan_in\[ $c \] }]]
     set outputs [get_ports [lmap c $chains { string cat scan_out\[ $c \] }]]
@@ -85,12 +92,12 @@ proc nearest_group {port} {
 }
 
 foreach port [get_ports {rst_n presetn fill_valid fill_kind* fill_addr* fill_data* res_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] {
-    set outside [at_mean_arrival scan_clk[nearest_group $port]]
+    set outside [dict get $scan_reference [nearest_group $port]]
     set_input_delay {*}$outside -max 5000 $port
     set_input_delay {*}$outside -min 0 $port
 }
 foreach port [get_ports {fill_ready res_valid res_data* res_site* res_rhs* apb_prdata* apb_pready apb_pslverr}] {
-    set outside [at_mean_arrival scan_clk[nearest_group $port]]
+    set outside [dict get $scan_reference [nearest_group $port]]
     set_output_delay {*}$outside -max 5000 $port
     set_output_delay {*}$outside -min 0 $port
 }
