@@ -41,49 +41,61 @@ proc clock_arrival {pin} {
 
 # macro hook-up
 # each macro joins the nearest leaf net of its group's tree or one above it, whichever brings its clock pin closest to 35 ps ahead of the mean register arrival of the group at SS, so that the macro inputs need little hold padding and the read path gains the same time
-# a choice that puts the macro more than 50 ps ahead is taken only if no other is left, because routing was seen to add up to 35 ps to the lead and the plan allows 80
+# a choice more than 45 ps ahead is taken only if no other is left. In run G the routed leads came out 2 ps below to 14 ps above the leads at the end of this stage, so 45 ps here keeps every routed lead within 65 ps, 15 ps inside the 80 ps that the plan allows.
 set early 35.0
-set most 50.0
+set most 45.0
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# group trees
+# each group's tree below its root: each net's parent, the leaves that reach registers, and every eighth register
 set trees {}
+foreach item $entries {
+    set root_name [lindex $item 1]
+    if {[dict exists $trees $root_name]} continue
+    set nets [list $root_name]
+    set parents [dict create $root_name {}]
+    set leaves {}
+    set sinks {}
+    set count 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set registers 0
+        foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                set child [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+                dict set parents $child $net
+                lappend nets $child
+            } elseif {[get_property $load is_clock]} {
+                if {[incr count] % 8 == 0} {
+                    lappend sinks $load
+                }
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            lappend leaves [list $net {*}[lrange [[[[$block findNet $net] getFirstOutput] getInst] getLocation] 0 1]]
+        }
+    }
+    dict set trees $root_name [list $sinks $parents $leaves]
+}
+
+# leads of macro clock pins over their group's registers
+# the mean is taken afresh each time, because every macro that joins a tree net slows the registers below it as well
+proc clock_leads {sinks pins} {
+    estimate_parasitics -placement
+    set times [lmap sink $sinks { clock_arrival $sink }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lmap pin $pins { expr {$mean - [clock_arrival $pin]} }
+}
+
+# entry cells
+set hookups {}
 set added {}
 foreach item $entries {
     lassign $item iterm root_name macro_pin
     lassign [[[$block findInst [get_full_name [get_cells -of_objects $macro_pin]]] findITerm [get_property $macro_pin lib_pin_name]] getAvgXY] found x y
-
-    # the group's tree below its root: each net's parent, the leaves that reach registers, and every eighth register's arrival
-    if {![dict exists $trees $root_name]} {
-        set nets [list $root_name]
-        set parents [dict create $root_name {}]
-        set leaves {}
-        set sinks {}
-        set count 0
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            set registers 0
-            foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-                set cell [get_cells -of_objects $load]
-                if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-                    set child [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-                    dict set parents $child $net
-                    lappend nets $child
-                } elseif {[get_property $load is_clock]} {
-                    if {[incr count] % 8 == 0} {
-                        lappend sinks [clock_arrival $load]
-                    }
-                    incr registers
-                }
-            }
-            if {$registers > 0} {
-                lappend leaves [list $net {*}[lrange [[[[$block findNet $net] getFirstOutput] getInst] getLocation] 0 1]]
-            }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
-        dict set trees $root_name [list $mean $parents $leaves]
-    }
-    lassign [dict get $trees $root_name] mean parents leaves
 
     # a clock gate of the macro moves to its clock pin at eight times the drive, since the x1 gate of the wrapper takes 170 ps to swing the pin; a macro without one gets a buffer there
     set inst [$iterm getInst]
@@ -101,52 +113,106 @@ foreach item $entries {
     $inst setPlacementStatus PLACED
     lappend added [$inst getName]
 
-    # a buffer that the entry may take in front of it, since the tree's levels lie too far apart to hit the lead without one
-    set delay [odb::dbInst_create $block $buffer_master ${name}_delay]
-    set delayed [odb::dbNet_create $block ${name}_delayed]
-    [$delay findITerm Y] connect $delayed
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+    # up to three buffers that the entry may take in front of it, since the tree's levels lie 20 to 40 ps apart and one buffer moves the lead by about 17 ps
+    set delays {}
+    set delayed {}
+    foreach step {1 2 3} {
+        set delay [odb::dbInst_create $block $buffer_master ${name}_delay$step]
+        set delayed_net [odb::dbNet_create $block ${name}_delayed$step]
+        [$delay findITerm Y] connect $delayed_net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        lappend delays $delay
+        lappend delayed $delayed_net
+    }
 
-    # the nearest leaf and each net above it but the group's root are tried in turn, with and without the buffer
-    set nearest [lindex [lsort -real -index 1 [lmap leaf $leaves {
+    set nearest [lindex [lsort -real -index 1 [lmap leaf [lindex [dict get $trees $root_name] 2] {
         lassign $leaf net_name leaf_x leaf_y
         list $net_name [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     }]] 0 0]
-    set best {}
-    for {set net_name $nearest} {$net_name ne $root_name} {set net_name [dict get $parents $net_name]} {
-        foreach through {0 1} {
-            if {$through} {
-                $iterm connect $delayed
-                [$delay findITerm A] connect [$block findNet $net_name]
-            } else {
-                $iterm connect [$block findNet $net_name]
-            }
-            estimate_parasitics -placement
-            set ahead [expr {$mean - [clock_arrival $macro_pin]}]
-            set miss [expr {abs($ahead - $early) + ($ahead > $most ? 1000.0 : 0.0)}]
-            $iterm disconnect
-            [$delay findITerm A] disconnect
-            if {$best eq "" || $miss < [lindex $best 2]} {
-                set best [list $net_name $through $miss]
+    lappend hookups [list $iterm $root_name $macro_pin $delays $delayed $nearest]
+}
+
+# connection of an entry to a tree net through the first few of its delay buffers
+proc hook_up {iterm delays delayed net through} {
+    $iterm disconnect
+    foreach delay $delays {
+        [$delay findITerm A] disconnect
+    }
+    foreach delay [lrange $delays 0 $through-1] delayed_net [lrange $delayed 0 $through-1] {
+        [$delay findITerm A] connect $net
+        set net $delayed_net
+    }
+    $iterm connect $net
+}
+
+# choice
+# the nearest leaf and each net above it but the group's root are tried in turn, through none to three buffers, and a buffer more is not tried once the lead falls short of the target
+# each choice is judged by the summed misses of all the connected macros of the group, because a macro that joins a net moves the leads of the macros already on it, and the macros choose again until no choice changes
+set choices {}
+set joined [dict map {root_name tree} $trees { list }]
+for {set round 1} {$round <= 5} {incr round} {
+    set changed 0
+    foreach hookup $hookups {
+        lassign $hookup iterm root_name macro_pin delays delayed nearest
+        lassign [dict get $trees $root_name] sinks parents
+        set pin_name [get_full_name $macro_pin]
+        set pins [list $macro_pin]
+        foreach other [dict get $joined $root_name] {
+            if {[get_full_name $other] ne $pin_name} {
+                set pins [linsert $pins 0 $other]
             }
         }
+        set misses {}
+        for {set net_name $nearest} {$net_name ne $root_name} {set net_name [dict get $parents $net_name]} {
+            foreach through {0 1 2 3} {
+                hook_up $iterm $delays $delayed [$block findNet $net_name] $through
+                set leads [clock_leads $sinks $pins]
+                dict set misses [list $net_name $through] [tcl::mathop::+ {*}[lmap lead $leads {
+                    expr {abs($lead - $early) + ($lead > $most ? 1000.0 : 0.0)}
+                }]]
+                if {[lindex $leads end] < $early} break
+            }
+        }
+        set best [lindex [lsort -real -stride 2 -index 1 $misses] 0]
+        if {[dict exists $choices $pin_name] && [dict exists $misses [dict get $choices $pin_name]] &&
+            [dict get $misses [dict get $choices $pin_name]] <= [dict get $misses $best] + 0.1} {
+            set best [dict get $choices $pin_name]
+        }
+        lassign $best net_name through
+        hook_up $iterm $delays $delayed [$block findNet $net_name] $through
+        if {![dict exists $choices $pin_name] || [dict get $choices $pin_name] ne [list $net_name $through]} {
+            set changed 1
+        }
+        dict set choices $pin_name [list $net_name $through]
+        dict set joined $root_name $pins
     }
-    lassign $best net_name through
-    if {$through} {
-        $iterm connect $delayed
-        [$delay findITerm A] connect [$block findNet $net_name]
+    puts "cts: macro hook-up round $round [expr {$changed ? {changed some choices} : {kept every choice}}]"
+    if {!$changed} break
+}
+
+# delay buffers that no entry took
+foreach hookup $hookups {
+    lassign $hookup iterm root_name macro_pin delays delayed
+    set through [lindex [dict get $choices [get_full_name $macro_pin]] 1]
+    foreach delay [lrange $delays 0 $through-1] {
         lappend added [$delay getName]
-    } else {
-        $iterm connect [$block findNet $net_name]
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delayed
     }
-    estimate_parasitics -placement
-    puts [format "cts: %s at %.1f ps, %.1f ps ahead of its group's registers, on %s%s" [get_full_name $macro_pin] \
-        [clock_arrival $macro_pin] [expr {$mean - [clock_arrival $macro_pin]}] $net_name [expr {$through ? " through a buffer" : ""}]]
+    foreach delay [lrange $delays $through end] delayed_net [lrange $delayed $through end] {
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed_net
+    }
 }
 set_dont_touch $added
+
+# leads as built
+foreach hookup $hookups {
+    lassign $hookup iterm root_name macro_pin
+    lassign [dict get $choices [get_full_name $macro_pin]] net_name through
+    set ahead [clock_leads [lindex [dict get $trees $root_name] 0] [list $macro_pin]]
+    puts [format "cts: %s at %.1f ps, %.1f ps ahead of its group's registers, on %s through %d buffers" [get_full_name $macro_pin] \
+        [clock_arrival $macro_pin] $ahead $net_name $through]
+}
 
 # static test nets
 # test_mode is constant in every mode, so repair never sees its slew, which sign-off still reads. Its case analysis is lifted for one repair here and comes back with the constraints below.
