@@ -5,8 +5,9 @@ import sys
 import klayout.db as db
 
 TOP = "dslash_tile"
-# the kit ships no layout of its SRAM macros, so they keep the pins of their LEF view and stand as black boxes
+# the kit ships no layout of its SRAM macros, so their cells hold the outline alone and the macros stand as black boxes
 ABSTRACT = ("fakeram_256x128", "fakeram_256x64")
+OUTLINE = 235
 
 
 def main(def_path, gds_path):
@@ -23,7 +24,7 @@ def main(def_path, gds_path):
         os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")
     ] + [os.path.join(lef_dir, f"{name}.lef") for name in ABSTRACT]
     config.read_lef_with_def = False
-    # every cell is first drawn from its LEF view, so that the macros keep their pins; the standard cells are then replaced
+    # every cell is first drawn from its LEF view; the standard cells are then replaced
     config.macro_resolution_mode = 1
 
     layout = db.Layout()
@@ -41,7 +42,14 @@ def main(def_path, gds_path):
     copied = 0
     for name in sorted(used):
         cell = layout.cell(name)
-        if name.startswith("VIA") or name in ABSTRACT:
+        if name.startswith("VIA"):
+            continue
+        # the pins and labels drawn from LEF are taken out, because those abstracts hold 24 nm pin squares 24 nm
+        # from their supply stripes, which DRC reads as M4.W.5 and M4.S.2 faults of a drawn macro
+        if name in ABSTRACT:
+            for index in layout.layer_indexes():
+                if layout.get_info(index).layer != OUTLINE:
+                    cell.clear(index)
             continue
         source = library.cell(name)
         if source is None:
@@ -61,7 +69,7 @@ def main(def_path, gds_path):
     if orphans:
         sys.exit(f"gds: cells outside the design's tree: {', '.join(orphans[:5])}")
     merged.write(gds_path)
-    print(f"gds: {gds_path} holds {copied} cells from the kit's layouts and {len(ABSTRACT)} macro abstracts")
+    print(f"gds: {gds_path} holds {copied} cells from the kit's layouts and {len(ABSTRACT)} macro outlines")
 
 
 if __name__ == "__main__":
