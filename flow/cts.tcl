@@ -215,7 +215,7 @@ foreach hookup $hookups {
 }
 
 # static test nets
-# test_mode is constant in every mode, so repair never sees its slew, which sign-off still reads. Its case analysis is lifted for one repair here and comes back with the constraints below.
+# scan_en and test_mode are held by case analysis in some modes, so repair would not see their slew there, which sign-off still reads. Their case analysis is lifted for one repair here and comes back with the constraints below. The stitch has already built test_mode's tree, which is kept from repair.
 foreach mode $modes {
     set_mode $mode
     unset_case_analysis [get_ports {test_mode scan_en}]

@@ -19,9 +19,14 @@ global_placement -timing_driven -density 0.6
 if {[file exists flow/scan_stitch.tcl]} {
     source flow/scan_stitch.tcl
     global_placement -incremental -timing_driven -density 0.6
+
+    # this placement would pull the cells that the stitch put by the ports and on the test_mode tree toward their drivers, so the stitch holds them FIRM, and they are released here for legalization
+    foreach inst $held_cells {
+        $inst setPlacementStatus PLACED
+    }
 }
 
-# test_mode and scan_en are under case analysis, which buffer_ports skips, so each gets a port buffer here unless one already takes the whole net
+# test_mode and scan_en are under case analysis, which buffer_ports skips, so each gets a port buffer here unless the scan stitch already put one in front of the whole net
 foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]

@@ -364,15 +364,22 @@ proc scan_stitch_fix_at {inst x y} {
 }
 
 # test clock multiplexers, fixed at each root so that the placer cannot pull them to the clock ports
-set test_mode_inverse [odb::dbNet_create $block test_mode_n]
-set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] test_mode_inverter]
-[$inverter findITerm A] connect $test_mode
-[$inverter findITerm Y] connect $test_mode_inverse
 # the kit has no mux or clock mux cell, so AO22 selects with test_mode and its inverse; its clock arcs
 # are positive unate, and case analysis on test_mode leaves exactly one of them in each mode
 set mux_master [$db findMaster AO22x2_ASAP7_75t_R]
+set inverter_master [$db findMaster INVx2_ASAP7_75t_R]
 set muxes {}
+set inverters {}
+set inverse_nets {}
 dict for {root root_net} $roots {
+  # each root has an inverse of test_mode of its own, beside its muxes, because the roots lie far apart
+  set test_mode_inverse [odb::dbNet_create $block test_mode_n_$root]
+  set inverter [odb::dbInst_create $block $inverter_master test_mode_inverter_$root]
+  [$inverter findITerm A] connect $test_mode
+  [$inverter findITerm Y] connect $test_mode_inverse
+  lappend inverters [$inverter getName]
+  lappend inverse_nets $test_mode_inverse
+
   set sinks_by_group [dict create]
   set x_sum 0
   set y_sum 0
@@ -402,11 +409,8 @@ dict for {root root_net} $roots {
     incr root_x [scan_stitch_fix_at $mux $root_x $root_y]
     lappend muxes [$mux getName]
   }
-  if {$root eq [lindex [dict keys $roots] 0]} {
-    scan_stitch_fix_at $inverter $root_x $root_y
-  }
+  scan_stitch_fix_at $inverter $root_x $root_y
 }
-set_dont_touch [concat $muxes test_mode_inverter]
 puts "scan_stitch: clock multiplexers $muxes"
 
 # group figures
@@ -479,6 +483,9 @@ for {set group 0} {$group < $group_count} {incr group} {
 
 # stitch
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set output_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set output_buffers {}
+set held_cells {}
 set chain_lengths {}
 for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
   lassign [lindex $chains $chain_index] group cells
@@ -495,7 +502,8 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # scan_out driven through test_mode; the tie that held it is removed
+  # scan_out is driven through test_mode and an output buffer at the port, and the tie that held it is removed.
+  # The port buffering of the placement left this port without a buffer because of that tie.
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set out_net [$scan_out getNet]
   if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 1} {
@@ -539,11 +547,24 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain_index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
-  $gate setLocation {*}[scan_stitch_center [$block findInst [lindex $cells end]]]
-  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_gated_$chain_index]
+  [$gate findITerm Y] connect $gated
+  set output_buffer [odb::dbInst_create $block $output_buffer_master scan_out_buffer_$chain_index]
+  [$output_buffer findITerm A] connect $gated
+  [$output_buffer findITerm Y] connect $out_net
+  lappend output_buffers [$output_buffer getName]
+
+  # the gate and its buffer sit by the port, so that nothing but the buffer comes between gate and port.
+  # The long wire from the chain's last flop is then part of that flop's output net, which repair buffers.
+  lassign [$scan_out getFirstPinLocation] found x y
+  foreach inst [list $gate $output_buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held_cells $inst
+  }
   lappend chain_lengths [llength $cells]
 }
+set_dont_touch $output_buffers
 set chain_spread [expr {([tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]) \
                           / double([tcl::mathfunc::min {*}$chain_lengths])}]
 puts "scan_stitch: [llength $chains] chains of [tcl::mathfunc::min {*}$chain_lengths] to\
@@ -551,6 +572,68 @@ puts "scan_stitch: [llength $chains] chains of [tcl::mathfunc::min {*}$chain_len
 if {$chain_spread > 0.05} {
   error "scan_stitch: chain lengths differ by more than 5 %"
 }
+
+# test_mode buffer tree
+# case analysis holds test_mode in every mode, so repair never buffers it. The tree is built here by location
+# and kept from repair, each buffer at the centroid of its sinks, which it splits in two across their longer
+# side until a cluster is small and compact enough for one buffer.
+proc scan_stitch_test_mode_tree {path net sinks} {
+  upvar tree_master tree_master tree_buffers tree_buffers tree_nets tree_nets held_cells held_cells
+  upvar cluster_fanout cluster_fanout cluster_span cluster_span
+  set block [ord::get_db_block]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set buffer [odb::dbInst_create $block $tree_master test_mode_buffer$path]
+  set output [odb::dbNet_create $block test_mode_tree$path]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $sinks]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $sinks]}]
+  $buffer setPlacementStatus FIRM
+  lappend held_cells $buffer
+  lappend tree_buffers $buffer
+  lappend tree_nets $output
+  if {[llength $sinks] <= $cluster_fanout && $width + $height <= $cluster_span} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $output
+    }
+    return
+  }
+  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  scan_stitch_test_mode_tree ${path}_0 $output [lrange $sinks 0 [expr {$half - 1}]]
+  scan_stitch_test_mode_tree ${path}_1 $output [lrange $sinks $half end]
+}
+
+set tree_master [$db findMaster BUFx4_ASAP7_75t_R]
+set cluster_fanout 12
+set cluster_span [expr {100 * [$block getDbUnitsPerMicron]}]
+set test_mode_sinks {}
+foreach iterm [$test_mode getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend test_mode_sinks [list $iterm {*}[scan_stitch_center [$iterm getInst]]]
+  }
+}
+set port_buffer [odb::dbInst_create $block $tree_master test_mode_port_buffer]
+set buffered [odb::dbNet_create $block test_mode_buffered]
+[$port_buffer findITerm A] connect $test_mode
+[$port_buffer findITerm Y] connect $buffered
+lassign [[$block findBTerm test_mode] getFirstPinLocation] found x y
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus FIRM
+lappend held_cells $port_buffer
+set tree_buffers {}
+set tree_nets [list $test_mode $buffered]
+scan_stitch_test_mode_tree "" $buffered $test_mode_sinks
+
+# the muxes and their inverters are kept from repair only now, because a dont_touch cell or net takes no new connection
+foreach object [concat $port_buffer $tree_buffers $tree_nets $inverse_nets] {
+  $object setDoNotTouch 1
+}
+set_dont_touch [concat $muxes $inverters]
+puts "scan_stitch: test_mode drives [llength $test_mode_sinks] pins through test_mode_port_buffer\
+  and [llength $tree_buffers] buffers"
 
 # scan_en gets a root buffer because repair leaves a port net under case analysis with all its loads
 set enable_tree [odb::dbNet_create $block scan_enable_tree]
