@@ -523,8 +523,8 @@ effect in these cases:
 Resets
 ------
 
-Each reset is sampled by a two-stage synchronizer on its own clock, and the
-clock must run during the reset. The synchronized reset clears the domain
+Each reset is sampled by a synchronizer of three stages on its own clock, and
+the clock must run during the reset. The synchronized reset clears the domain
 synchronously. No port accepts a transfer while the logic behind it is in
 reset. A fill beat transferred after ``rst_n`` falls at the port but before
 ``fill_ready`` falls is lost with the rest of the ``clk`` state.

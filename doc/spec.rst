@@ -243,13 +243,16 @@ words, the request and acknowledge, and the two resets.
 Resets
 ~~~~~~
 
-Each functional reset is sampled at its port by a two-stage synchronizer
-without asynchronous clear, so it is asserted and released on the domain's clock.
-The registered synchronizer output drives the domain's synchronous resets and
-holds ``fill_ready``, ``res_valid`` and ``apb_pready`` low on timed paths, so
-no reset reaches a port handshake through an untimed path. The minimum lengths
-of four cycles in the Tile interface cover the two synchronizer stages and two
-cycles of synchronized reset. When ``rst_n`` ends alone, ``config_sync``
+Each functional reset is sampled at its port by three register stages
+without asynchronous clear, so it is asserted and released on the domain's
+clock. The first two stages synchronize. The second stage's output is the
+early reset, which clears the port handshake registers, and the third stage's
+output drives the rest of the domain's synchronous resets one cycle later.
+The registered outputs hold ``fill_ready``, ``res_valid`` and ``apb_pready``
+low on timed paths, so no reset reaches a port handshake through an untimed
+path. A reset of at least four cycles at the port gives at least four cycles
+of synchronized reset at every stage, which is the minimum length in the Tile
+interface. When ``rst_n`` ends alone, ``config_sync``
 copies the configuration into ``clk`` again without being asked, and
 ``fill_ready`` stays low until that copy has landed. ``test_mode`` bypasses
 both synchronizers.
