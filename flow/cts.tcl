@@ -234,7 +234,8 @@ estimate_parasitics -placement
 
 # repair at both corners in every mode
 repair_design
-repair_timing -setup
+# setup repair here sizes cells and adds no buffers, because on a tree that nearly meets, buffering was seen to add about 4,000 buffers for a few picoseconds at one end; what sizing leaves is repaired on the global routes
+repair_timing -setup -skip_buffering
 # hold keeps 15 ps in hand for what routing and extraction change
 repair_hold 15
 detailed_placement
