@@ -40,15 +40,27 @@ proc clock_arrival {pin} {
 }
 
 # macro hook-up
-# each macro joins the nearest leaf net of its group's tree or one above it, whichever brings its clock pin closest to 35 ps ahead of the mean register arrival of the group at SS, so that the macro inputs need little hold padding and the read path gains the same time
+# each macro joins the nearest leaf net of its group's tree or one above it, whichever brings its clock pin closest to 35 ps ahead of the mean arrival of all clk registers at SS, so that the macro inputs need little hold padding and the read path gains the same time
+# the lead counts from all clk registers, not the macro's own group, because a bank's address and write registers and its read data registers lie in other groups too, and the group trees end up to 35 ps apart
 # a choice more than 45 ps ahead is taken only if no other is left. In run G the routed leads came out 2 ps below to 14 ps above the leads at the end of this stage, so 45 ps here keeps every routed lead within 65 ps, 15 ps inside the 80 ps that the plan allows.
 set early 35.0
 set most 45.0
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
+# reference registers
+# every eighth clk register
+set_mode func
+set sinks {}
+set count 0
+foreach pin [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk -edge_triggered -clock_pins] -filter "is_memory == 0"] -filter "is_clock == 1"] {
+    if {[incr count] % 8 == 0} {
+        lappend sinks $pin
+    }
+}
+
 # group trees
-# each group's tree below its root: each net's parent, the leaves that reach registers, and every eighth register
+# each group's tree below its root: each net's parent and the leaves that reach registers
 set trees {}
 foreach item $entries {
     set root_name [lindex $item 1]
@@ -56,8 +68,6 @@ foreach item $entries {
     set nets [list $root_name]
     set parents [dict create $root_name {}]
     set leaves {}
-    set sinks {}
-    set count 0
     while {[llength $nets]} {
         set nets [lassign $nets net]
         set registers 0
@@ -68,9 +78,6 @@ foreach item $entries {
                 dict set parents $child $net
                 lappend nets $child
             } elseif {[get_property $load is_clock]} {
-                if {[incr count] % 8 == 0} {
-                    lappend sinks $load
-                }
                 incr registers
             }
         }
@@ -78,10 +85,10 @@ foreach item $entries {
             lappend leaves [list $net {*}[lrange [[[[$block findNet $net] getFirstOutput] getInst] getLocation] 0 1]]
         }
     }
-    dict set trees $root_name [list $sinks $parents $leaves]
+    dict set trees $root_name [list $parents $leaves]
 }
 
-# leads of macro clock pins over their group's registers
+# leads of macro clock pins over the clk registers
 # the mean is taken afresh each time, because every macro that joins a tree net slows the registers below it as well
 proc clock_leads {sinks pins} {
     estimate_parasitics -placement
@@ -126,7 +133,7 @@ foreach item $entries {
         lappend delayed $delayed_net
     }
 
-    set nearest [lindex [lsort -real -index 1 [lmap leaf [lindex [dict get $trees $root_name] 2] {
+    set nearest [lindex [lsort -real -index 1 [lmap leaf [lindex [dict get $trees $root_name] 1] {
         lassign $leaf net_name leaf_x leaf_y
         list $net_name [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     }]] 0 0]
@@ -155,7 +162,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set changed 0
     foreach hookup $hookups {
         lassign $hookup iterm root_name macro_pin delays delayed nearest
-        lassign [dict get $trees $root_name] sinks parents
+        set parents [lindex [dict get $trees $root_name] 0]
         set pin_name [get_full_name $macro_pin]
         set pins [list $macro_pin]
         foreach other [dict get $joined $root_name] {
@@ -209,8 +216,8 @@ set_dont_touch $added
 foreach hookup $hookups {
     lassign $hookup iterm root_name macro_pin
     lassign [dict get $choices [get_full_name $macro_pin]] net_name through
-    set ahead [clock_leads [lindex [dict get $trees $root_name] 0] [list $macro_pin]]
-    puts [format "cts: %s at %.1f ps, %.1f ps ahead of its group's registers, on %s through %d buffers" [get_full_name $macro_pin] \
+    set ahead [clock_leads $sinks [list $macro_pin]]
+    puts [format "cts: %s at %.1f ps, %.1f ps ahead of the clk registers, on %s through %d buffers" [get_full_name $macro_pin] \
         [clock_arrival $macro_pin] $ahead $net_name $through]
 }
 

@@ -64,72 +64,30 @@ foreach {mode clocks} {func clk shift {scan_clk0 scan_clk1 scan_clk2 scan_clk3}}
 set_mode func
 
 # macro clock lead
-# each macro's clock is traced back through its gate and buffers to its group clock, and the lead counts from the mean arrival at the other clock sinks of that group's tree, as the tree script counts it. The figure above counts from all clk registers, whose mean lies up to 30 ps after a group's own.
-set group_of {}
-set entry_cells {}
-foreach macro_pin $macro_pins {
-    set net [get_nets -quiet -of_objects $macro_pin]
-    set root ""
-    while {$net ni {"" NULL}} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        set cell [get_cells -quiet -of_objects $driver]
-        if {[llength $cell] == 1 && [get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-            set input [get_pins -of_objects $cell -filter "direction == input"]
-        } elseif {[llength $cell] == 1 && [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
-            set input [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]
-        } else {
-            set root [get_full_name $net]
-            break
-        }
-        lappend entry_cells [get_full_name $cell]
-        set net [get_nets -quiet -of_objects $input]
-    }
-    if {$root eq ""} {
-        error "final: the clock of [get_full_name $macro_pin] stops at an unconnected pin"
-    }
-    dict set group_of [get_full_name $macro_pin] $root
-}
-set group_mean {}
-foreach root [lsort -unique [dict values $group_of]] {
-    set sinks {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-            set cell [get_cells -of_objects $load]
-            if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-                lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-            } elseif {[get_property $load is_clock] && ![get_property $cell is_memory] && [get_full_name $cell] ni $entry_cells} {
-                lappend sinks $load
-            }
-        }
-    }
-    if {![llength $sinks]} {
-        error "final: the tree of $root reaches no clock sink"
-    }
-    foreach scene {func_ss func_ff} {
-        set times [arrivals $sinks $scene]
-        dict set group_mean $root $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
+# the lead of each macro's clock over the mean arrival of all clk registers, as the tree script aims it
+set registers [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk -edge_triggered -clock_pins] -filter "is_memory == 0"] -filter "is_clock == 1"]
+set reference {}
+foreach scene {func_ss func_ff} {
+    set times [arrivals $registers $scene]
+    dict set reference $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 set worst {}
 foreach macro_pin $macro_pins {
     set name [get_full_name $macro_pin]
-    set root [dict get $group_of $name]
     set line {}
     foreach scene {func_ss func_ff} {
         set time [arrivals [list $macro_pin] $scene]
         if {[llength $time] != 1} {
             error "final: no rising clock edge reaches $name in $scene"
         }
-        set mean [dict get $group_mean $root $scene]
+        set mean [dict get $reference $scene]
         set lead [expr {$mean - $time}]
         append line [format "  %s %6.1f mean %6.1f lead %5.1f" [string range $scene 5 end] $time $mean $lead]
         if {$scene eq "func_ss" && ($worst eq "" || $lead > [lindex $worst 0])} {
             set worst [list $lead $name]
         }
     }
-    puts [format "macro lead: %-22s %-12s%s" $name $root $line]
+    puts [format "macro lead: %-22s%s" $name $line]
 }
 puts [format "macro lead: worst at ss %.1f ps, %s" {*}$worst]
 report_cell_shares final
