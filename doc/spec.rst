@@ -484,7 +484,8 @@ to 2.5 ohm/sq per rail in each direction, while the two layers stay at 32%
 metal. With this mesh on the routed layout of run G (grid trial run I) the
 drop was 0.66% (VDD) and 0.79% (VSS) at 18.4 mW, a power taken without the
 added macro power. Scaled to 28 mW this is
-about 1.2%, half the limit.
+about 1.2%, half the limit. The closure run L gave 1.02% (VDD) and 1.11%
+(VSS) at 28.2 mW.
 
 Static drop is linear in current, so the requirement of 3% per rail at 1.25
 times the peak power equals 3% / 1.25 = 2.4% at the peak power, which is the
@@ -558,8 +559,11 @@ is checked at SS and FF with 8 ps.
      - 5 ns outside in a 10 ns cycle
      - About 5 ns
 
-The banks may be clocked up to 80 ps early, which the read path can spend and
-which also eases the 50 ps hold of the macro inputs. Hold buffers must stay
+The banks may be clocked up to 80 ps ahead of the mean arrival of all ``clk``
+registers, which the read path can spend and which also eases the 50 ps hold
+of the macro inputs. The tree aims each macro clock 35 ps ahead, with a cap of
+45 ps at the tree, because routing moves the lead by up to 14 ps, which keeps
+15 ps of the 80 in hand. Hold buffers must stay
 below 10% of the cell area. Shared write buses and the early bank clocks keep
 the macro inputs from needing about 50 ps of delay each, and the scan chains
 follow the clock tree's leaves for the same reason. Standard cells are LVT and

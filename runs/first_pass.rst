@@ -120,3 +120,9 @@ mean once per group would save about half an hour. The worst macro clock
 runs 79 ps ahead of its registers at SS after routing, just inside the 80 ps
 that the read path's budget allows, because routing adds up to about 40 ps to
 the lead estimated at the tree.
+
+The record "Closure" traces these misses to their causes, which in two cases
+differ from the guesses above. The M4 markers lay inside the SRAM macros'
+LEF abstracts, which the GDS merge drew as layout. The 79 ps lead counted
+from the mean of all ``clk`` registers, while the tree script aimed at each
+group's own mean, and routing moved the leads by -3 to +14 ps, not 40.

@@ -89,3 +89,55 @@ placement-estimated wires. Area is the design area that the layout reports
      - not judged
      - 25,950
      - First full pass
+   * - H
+     - ``ba3d29d``
+     - ``make signoff`` from a clean checkout (baseline of closure)
+     - +28.0
+     - 0
+     - +13.2 (FF)
+     - 0 router violations
+     - 176 beyond a stock block
+     - 25,952
+     - Closure
+   * - I
+     - trial
+     - run G's layout with the 10 um top mesh, IR only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not judged
+     - 25,950
+     - Closure
+   * - J
+     - ``7e6c552``
+     - routed, ECO, GDS, sign-off of ``dslash_tile`` stopped after IR and
+       electrical passed
+     - met (run stopped before its figures were written)
+     - 0
+     - met
+     - 0 router violations
+     - not judged
+     - 26,236
+     - Closure
+   * - K
+     - ``75844d5``
+     - routed, ECO, GDS, both sign-off runs whole
+     - +26.6
+     - 0
+     - +13.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,029
+     - Closure
+   * - L
+     - ``68b6eba``
+     - routed, ECO, GDS, both sign-off runs whole with ``--record``, final
+       checks, views
+     - +29.8
+     - 0
+     - +14.8 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,992
+     - Closure

@@ -46,3 +46,27 @@ fail, and passes on the real design.
      - the reset of ``res_valid`` in the output stage removed in a copy of the
        RTL
      - exit 1, ``res_valid`` unknown in all 2,000 samples after the resets
+   * - placed instance count (``scripts/check_targets.py``)
+     - run F's final DEF, 59,573 placed instances
+     - exit 1, outside 53,200 to 58,800
+   * - bump feed points (``scripts/bump_sources.py``)
+     - run G's final DEF, whose grid has one M9 stripe of each rail under a
+       pad
+     - exit 1, the VDD bump at (24.2, 24.2) has 1 M9 stripe of its net under
+       its pad
+   * - view consistency (``scripts/check_views.py``)
+     - a LEF with the ``fill_valid`` pin moved by 0.08 um; a func SS Liberty
+       with one setup value changed by 10 ps; a Liberty deleted; a bad Liberty
+       statement; a reason comment deleted from an SDC view
+     - exit 1 in each case, naming the pin, the arc, the missing file, the
+       line and the lost reason
+   * - pin order (``scripts/pin_order.py``)
+     - DEFs cut from run G's with a pin moved off the edge, a PINS entry
+       deleted, a pin without its shape and an unknown keyword
+     - exit 1 in each case, and no file written
+   * - IR map (``scripts/ir_map.py``)
+     - a voltage file with an unreadable line
+     - exit 1, naming the line
+   * - DRC marker picture (``scripts/drc_marker_picture.py``)
+     - a marker outside the die
+     - exit 1, no shape at the marker
