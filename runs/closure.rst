@@ -26,6 +26,8 @@ Runs
      - Grid trial: run G's routed layout with its supply wiring removed and
        the new grid of ``flow/pdn.tcl`` built in its place, judged by
        ``signoff run --only ir`` with the feed points of the new bump script.
+       The script that rebuilt the grid on the routed database was a scratch
+       script and is not committed.
        The trial's configuration left out the power window and the added
        macro power, so its power was 18.4 mW.
    * - J
@@ -38,7 +40,9 @@ Runs
      - ``75844d5``
      - Setup repair after the tree by sizing alone. ``make gds`` from a clean
        checkout gave a DEF identical to the one built from the working tree.
-       ``dslash_tile`` signed off (SIGNOFF PASS, 27 checks).
+       Both configurations signed off (SIGNOFF PASS, 27 checks each), with
+       a macro clock lead of 67.8 ps over the ``clk`` registers, 12 ps inside
+       the budget, left to fix.
    * - L
      - ``68b6eba``
      - Macro clock lead counted from all ``clk`` registers. ``make gds`` from
