@@ -141,3 +141,14 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,992
      - Closure
+   * - M
+     - ``6fc0150``
+     - ``make signoff`` from a clean checkout, then both configurations with
+       ``--release``
+     - +29.8
+     - 0
+     - +14.8 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,992
+     - Release 1.0
