@@ -359,7 +359,7 @@ Coordinates are given from the southwest corner of the bounding box.
      - Content
    * - Top of the west arm, x 0 to 142, y 120 to 204
      - Six banks in one row, three face-to-face pairs with a 14 um pin channel
-       in each pair, backs abutted
+       in each pair, backs 74 nm apart
    * - South edge, x 124 to 266, y 0 to 84
      - Six banks in the same arrangement
    * - Strip along the notch's vertical edge, x 142 to 173, y 120 to 204
@@ -378,6 +378,15 @@ M4 only, and their read data leaves the channel on M5 to M7 over the macros.
 Each row's banks share one write data bus. No macro is rotated. The farthest
 channel lies about 175 um (Manhattan) from lanes placed around the centroid of
 the L at about (119, 92) um, within the 180 um of the bank read budget.
+
+Macros that stand back to back (the bank pairs and the two link buffers) are
+spaced by the M4 wide-metal rule. Each abstract obstructs M1 to M4 over its
+whole outline and draws its M4 supply pins 48 nm inside the edge, and the
+technology LEF asks 72 nm between metal wider than 25 nm and any other shape.
+Abutment would leave 48 nm from a neighbor's obstruction to the pins, so the
+second macro of each pair is placed at the first placement site (54 nm grid) at
+least 72 nm beyond the first, which gives a slot of 74 nm. A real memory's
+layout must keep the same rule at its edge.
 
 Rows under 14 um beside a macro get no taps from the tap command, which leaves
 the channel rows without them. The floorplan script places a tap in every

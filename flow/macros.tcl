@@ -39,6 +39,9 @@ set bank_width 16.72
 set bank_height 84.0
 set channel 14.0
 
+# the abstracts block M1 to M4 over the whole macro and put supply pins 48 nm from the edge, so backs stand apart by the M4 wide-metal spacing
+set back_gap 0.072
+
 # bank rows
 # each row is three face-to-face pairs: the west bank is mirrored so that its pins face the channel, and the pairs stand back to back
 set offsets {}
@@ -47,7 +50,7 @@ foreach pair {0 1 2} {
     lappend offsets $x MY
     set x [snap [expr {$x + $bank_width + $channel}] 0.054]
     lappend offsets $x R0
-    set x [snap [expr {$x + $bank_width}] 0.054]
+    set x [snap [expr {$x + $bank_width + $back_gap}] 0.054]
 }
 set row_width [expr {[lindex $offsets end-1] + $bank_width}]
 
@@ -107,7 +110,7 @@ if {$left < $north_right + $channel && $bottom + $link_height > $north_y - $chan
 set link_y [expr {floor($bottom / 2.16) * 2.16}]
 set link_x [snap $left 0.054]
 place_macro -macro_name [lindex $links 0] -location [list $link_x $link_y] -orientation R0
-place_macro -macro_name [lindex $links 1] -location [list [snap [expr {$link_x + $link_width}] 0.054] $link_y] -orientation MY
+place_macro -macro_name [lindex $links 1] -location [list [snap [expr {$link_x + $link_width + $back_gap}] 0.054] $link_y] -orientation MY
 
 # fixed from here on
 foreach inst [$block getInsts] {
