@@ -15,7 +15,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model function ci signoff final-checks
+.PHONY: equiv check-scan early test-model function ci signoff final-checks route-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -114,8 +114,19 @@ final-checks: $(FINAL)/dslash_tile.gds
 		--build $(FLOW)/scan_sim_final --simulator "$(call gate_sim,scan_tb)" || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	python3 scripts/check_targets.py --log $(LOGS)/final.log --def $(FINAL)/dslash_tile.def || status=1; \
+	$(MAKE) route-report || status=1; \
 	python3 scripts/bump_sources.py $(FINAL)/dslash_tile.def $(FLOW)/bumps.toml && \
 		cmp -s $(FLOW)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
+	exit $$status
+
+# the router's own reports by class: detailed route, ECO and the check after fill
+ROUTE_REPORTS := $(FLOW)/route_drc.rpt $(FLOW)/eco_drc.rpt $(FINAL)/route_drc.rpt
+
+route-report: $(FINAL)/dslash_tile.def
+	@status=0; \
+	for report in $(ROUTE_REPORTS); do \
+		python3 scripts/route_report.py $$report --def $(FINAL)/dslash_tile.def || status=1; \
+	done; \
 	exit $$status
 
 clean-flow:
