@@ -26,7 +26,7 @@ read_rtl -top dslash_tile -language 1800-2017 {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # the reset bypass multiplexers are kit cells and must stay as instantiated
-set_dont_touch [get_cells {u_rst_sync_clk u_rst_sync_pclk}]
+set_dont_touch [get_cells {u_rst_sync_clk u_rst_sync_pclk u_apb.u_version}]
 
 synthesize -effort medium -stages $out_dir/stages
 

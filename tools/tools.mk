@@ -25,5 +25,5 @@ FAIL_MESSAGES := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|SDC-002|n
 gate_sim = $(SIM) sim -nospecify --top $(1) --seed 1 --threads 4
 
 # four-state simulation of the RTL with the kit's cell models for the cells it instantiates: $(call rtl_sim,TOP)
-KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 rtl_sim = $(SIM) sim --top $(1) --seed 1 $(addprefix -v ,$(KIT_MODELS))
