@@ -6,6 +6,7 @@
     "rtl/test_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/version_ties.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/apb_regs.sv",

@@ -472,8 +472,8 @@ decoded on ``apb_paddr[11:2]``, and bits 1:0 are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x4453_01LL
-     - [31:16] 0x4453, [15:8] version 1, [7:0] LANES
+     - 0x4453_02LL
+     - [31:16] 0x4453, [15:8] version, [7:0] LANES
    * - 0x004
      - GEOMETRY
      - RW
@@ -489,6 +489,33 @@ decoded on ``apb_paddr[11:2]``, and bits 1:0 are ignored.
      - RO
      - 0x0000_0000
      - [0] idle, [1] bad_beat, [2] copy_pending, [31:16] sites_done
+
+The version field counts the tile's releases and is changed in every release
+that changes the layout.
+
+.. list-table:: ID version field
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Release
+     - Version
+     - Source
+   * - 1.0
+     - 0x01
+     - A constant of the register decode
+   * - 1.1
+     - 0x02
+     - Tie cells, metal-programmable
+   * - Metal-only revision of 1.1
+     - 0x03 on
+     - The same tie cells, rewired
+
+Each version bit has a high and a low tie cell beside the APB registers
+(``u_apb.u_version.g_bit[N].u_high`` and ``u_low``), and only the cell of the
+bit's value drives the bit's net. A metal-only revision sets another value by
+moving the net of each bit that changes from its cell's output to the other
+cell's output, which changes wires and vias alone. Both cells of every bit are
+kept through synthesis and layout and are placed in every release.
 
 The reset geometry is a 4 x 4 x 4 x 4 lattice that fills the 256-site window.
 Reads of GEOMETRY and LINK_SCALE return the last accepted write, not the active

@@ -26,6 +26,32 @@ if {[file exists flow/scan_stitch.tcl]} {
     }
 }
 
+# version tie cells
+# the unused cell of each version bit has no net and would stay where global placement dropped it, so it is put on its partner for a later metal-only change
+for {set bit_index 0} {$bit_index < 8} {incr bit_index} {
+    set pair {}
+    foreach side {high low} {
+        set inst [$block findInst "u_apb.u_version.g_bit\\\[$bit_index\\\].u_$side"]
+        if {$inst eq "NULL"} {
+            error "place: version bit $bit_index has no $side tie cell"
+        }
+        lappend pair $inst
+        $inst setDoNotTouch 1
+    }
+    lassign $pair high low
+    set high_net [[$high findITerm H] getNet]
+    if {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1} {
+        set used $high
+        set unused $low
+    } else {
+        set used $low
+        set unused $high
+    }
+    lassign [$used getLocation] x y
+    $unused setLocation $x $y
+    $unused setPlacementStatus PLACED
+}
+
 # test_mode and scan_en are under case analysis, which buffer_ports skips, so each gets a port buffer here unless the scan stitch already put one in front of the whole net
 foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]

@@ -20,6 +20,7 @@ SUM_WIDTH = 48
 HOPS = (1, 3, -1, -3)
 
 ID_OFFSET = 0x000
+VERSION = 0x02
 GEOMETRY_OFFSET = 0x004
 LINK_SCALE_OFFSET = 0x008
 STATUS_OFFSET = 0x00C
@@ -273,7 +274,7 @@ class DslashTile:
     def apb_read(self, addr):
         offset = addr & 0xFFC
         if offset == ID_OFFSET:
-            return 0x44530100 | self.lanes, False
+            return 0x44530000 | (VERSION << 8) | self.lanes, False
         if offset == GEOMETRY_OFFSET:
             return self.geometry, False
         if offset == LINK_SCALE_OFFSET:

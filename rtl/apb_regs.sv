@@ -27,7 +27,7 @@ module apb_regs
   localparam logic [9:0] LINK_SCALE_WORD = 10'h002;
   localparam logic [9:0] STATUS_WORD = 10'h003;
 
-  localparam logic [31:0] ID_VALUE = {16'h4453, 8'h01, 8'(LANES)};
+  localparam logic [7:0] VERSION = 8'h02;
   localparam logic [15:0] GEOMETRY_RESET = 16'h2222;
   localparam logic [15:0] LINK_SCALE_RESET = 16'h0000;
 
@@ -41,6 +41,15 @@ module apb_regs
   logic [5:0] extent_sum;
   logic refused;
   logic [31:0] read_value;
+  logic [7:0] version;
+
+  // version field
+
+  version_ties #(
+    .VALUE(VERSION)
+  ) u_version (
+    .version(version)
+  );
 
   assign word = apb_paddr[11:2];
   assign is_id = word == ID_WORD;
@@ -62,7 +71,7 @@ module apb_regs
     read_value = '0;
     if (!apb_pwrite) begin
       if (is_id)
-        read_value = ID_VALUE;
+        read_value = {16'h4453, version, 8'(LANES)};
       if (is_geometry)
         read_value = {16'h0000, reg_geometry};
       if (is_link_scale)

@@ -16,6 +16,7 @@ module dslash_tile_tb;
   localparam int MAX_ERRORS = 20;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [23:0] ID_UPPER = 24'h4453_02;
   localparam logic [11:0] ADDR_GEOMETRY = 12'h004;
   localparam logic [11:0] ADDR_LINK_SCALE = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
@@ -852,7 +853,7 @@ module dslash_tile_tb;
       end
       case (addr[11:2])
         10'd0: begin
-          if (rdata[31:8] !== 24'h4453_01)
+          if (rdata[31:8] !== ID_UPPER)
             fail($sformatf("ID reads %h", rdata));
         end
         10'd1: begin
@@ -899,6 +900,8 @@ module dslash_tile_tb;
     task read_id(bit print_figure);
       logic [31:0] id;
       apb_read(ADDR_ID, id);
+      if (id[31:8] !== ID_UPPER)
+        fail($sformatf("ID reads %h, expected %h with version %h", id, ID_UPPER, ID_UPPER[7:0]));
       lanes = int'(id[7:0]);
       if (lanes != 3 && lanes != 4 && lanes != 6)
         fatal($sformatf("ID gives %0d lanes", lanes));
