@@ -43,7 +43,7 @@ $(HASH)/pdn.sha: $(FLOW)/pins.odb FORCE
 	@$(call update_hash,$< flow/setup.tcl flow/pdn.tcl)
 
 $(HASH)/place.sha: $(FLOW)/pdn.odb FORCE
-	@$(call update_hash,$< flow/setup.tcl flow/place.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
+	@$(call update_hash,$< flow/setup.tcl flow/place.tcl flow/synchronizers.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
 
 # stage runs, each with its log and run time
 run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && \

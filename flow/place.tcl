@@ -15,6 +15,14 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # first global placement
 global_placement -timing_driven -density 0.6
 
+# synchronizer stages
+# each synchronizer's stages are moved beside its first stage and held FIRM from here on, so that the scan stitch keeps them in one run and the tree puts them on one leaf
+source flow/synchronizers.tcl
+set synchronizers [synchronizer_chains]
+foreach chain $synchronizers {
+    place_synchronizer $chain
+}
+
 # scan chains
 if {[file exists flow/scan_stitch.tcl]} {
     source flow/scan_stitch.tcl
@@ -23,6 +31,21 @@ if {[file exists flow/scan_stitch.tcl]} {
     # this placement would pull the cells that the stitch put by the ports and on the test_mode tree toward their drivers, so the stitch holds them FIRM, and they are released here for legalization
     foreach inst $held_cells {
         $inst setPlacementStatus PLACED
+    }
+}
+
+# the stitch fixes its clock multiplexers at the roots, which can land on a synchronizer, so each one takes the nearest free span again
+foreach chain $synchronizers {
+    place_synchronizer $chain
+}
+check_synchronizers place
+
+# the nets and inverters between stages are kept from repair, so that no cell is ever inserted between two stages
+foreach chain $synchronizers {
+    foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+        foreach object [concat {*}[synchronizer_link $stage $next]] {
+            $object setDoNotTouch 1
+        }
     }
 }
 

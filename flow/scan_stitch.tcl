@@ -207,6 +207,15 @@ foreach flop $scan_flops {
 }
 puts "scan_stitch: [dict size $second_stage_of] synchronizer first stages kept ahead of their second stage"
 
+# the synchronizers that the placement holds side by side keep all their stages in one run, the third stage of a reset synchronizer included, so that no net between two stages carries a scan link to another register
+if {[info exists synchronizers]} {
+  foreach chain $synchronizers {
+    foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+      dict set second_stage_of [$stage getName] [$next getName]
+    }
+  }
+}
+
 # units in space-filling order, with each synchronizer run kept whole
 set core [$block getCoreArea]
 set order 10
