@@ -1,4 +1,4 @@
-BACKEND_INPUTS := flow/setup.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+BACKEND_INPUTS := flow/setup.tcl flow/scenes.tcl flow/synchronizers.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FINAL := $(FLOW)/final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

@@ -30,6 +30,34 @@ puts "cts: [llength $entries] macro clock entries taken off the network"
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 report_cts
 
+# synchronizer leaves
+# the stages of a synchronizer that the tree builder split are joined on the leaf that holds most of them, before any repair, so that the shared leaf meets hold between stages and nothing is inserted there
+source flow/synchronizers.tcl
+set synchronizers [synchronizer_chains]
+foreach chain $synchronizers {
+    set counts {}
+    foreach stage $chain {
+        dict incr counts [[[$stage findITerm CLK] getNet] getName]
+    }
+    set leaf [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]]
+    foreach stage $chain {
+        set iterm [$stage findITerm CLK]
+        if {[$iterm getNet] ne $leaf} {
+            puts "cts: [$stage getName] moved from [[$iterm getNet] getName] to [$leaf getName]"
+            $iterm connect $leaf
+        }
+    }
+}
+check_synchronizers cts
+
+# stages after the first are kept from repair with their nets
+# the first stage stays free, because its D pin takes the delay cells that hold in the test modes may need on the reset input
+foreach chain $synchronizers {
+    foreach stage [lrange $chain 1 end] {
+        $stage setDoNotTouch 1
+    }
+}
+
 # late arrival of the rising clock edge at a pin at SS, in ps
 proc clock_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene func_ss -digits 3 $pin]

@@ -48,7 +48,13 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: round $round, [llength $misses] hold ends miss"
     if {[llength $misses] == 0} break
     foreach name $misses {
-        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[[$block findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch]
+            || [[$block findNet [get_full_name [get_nets -of_objects $pin]]] isDoNotTouch]} {
+            puts "eco: $name is kept from repair and keeps its miss"
+            continue
+        }
+        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin \
             -buffer_name hold_eco -net_name hold_eco
     }
 }
