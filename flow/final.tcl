@@ -90,5 +90,29 @@ foreach macro_pin $macro_pins {
     puts [format "macro lead: %-22s%s" $name $line]
 }
 puts [format "macro lead: worst at ss %.1f ps, %s" {*}$worst]
+
+# synchronizers
+# each stage-to-stage path at SS gives the resolution time, and at FF its hold slack on the shared leaf
+source flow/synchronizers.tcl
+check_synchronizers final
+proc path_slack {from to delay scene} {
+    with_output_to_variable text [list report_checks -from $from -to $to -path_delay $delay -scenes $scene -format end -no_line_splits]
+    if {![regexp -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text -> slack]} {
+        error "final: no $delay path from [get_full_name $from] to [get_full_name $to] in $scene"
+    }
+    return $slack
+}
+foreach chain [synchronizer_chains] {
+    set leaf [[[[lindex $chain 0] findITerm CLK] getNet] getName]
+    foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+        set from [get_pins [$stage getName]/CLK]
+        set to [get_pins [$next getName]/D]
+        set cells [lindex [synchronizer_link $stage $next] 1]
+        report_checks -from $from -to $to -path_delay max -scenes func_ss -format full_clock_expanded -digits 1
+        puts [format "synchronizer: %s to %s on %s through %s, setup slack %s ps at ss, hold slack %s ps at ff" \
+            [$stage getName] [$next getName] $leaf [join [lmap cell $cells { [$cell getMaster] getName }] {, }] \
+            [path_slack $from $to max func_ss] [path_slack $from $to min func_ff]]
+    }
+}
 report_cell_shares final
 report_design_area
