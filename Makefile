@@ -92,6 +92,8 @@ ir-maps:
 		--supply $(SUPPLY_SS) --mode shift --run $(RUN) --def $(FINAL)/dslash_tile.def --bumps signoff/bumps.toml
 
 FINAL_NETLIST := $(FINAL)/dslash_tile.v
+# the scan check holds each netlist to the synchronizers of the synthesized one
+SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
 # sign-off: each configuration whole, one at a time, then the project's own checks of the final layout
@@ -109,7 +111,7 @@ signoff: $(FINAL)/dslash_tile.gds
 final-checks: $(FINAL)/dslash_tile.gds
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(FINAL)/dslash_tile.def --flow flow || status=1; \
-	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(FINAL_NETLIST) || status=1; \
+	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(FINAL_NETLIST) $(SCAN_CHECK_OPTIONS) || status=1; \
 	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
 		--build $(FLOW)/scan_sim_final --simulator "$(call gate_sim,scan_tb)" || status=1; \
 	$(MAKE) reset-sim || status=1; \
@@ -130,7 +132,7 @@ equiv: $(PLACED_NETLIST)
 	@$(call equivalence_verdicts,$(LOGS)/equiv.log)
 
 check-scan: $(PLACED_NETLIST)
-	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(PLACED_NETLIST)
+	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(PLACED_NETLIST) $(SCAN_CHECK_OPTIONS)
 
 scan-sim: $(PLACED_NETLIST)
 	python3 tests/scan/run_scan.py --netlist $(PLACED_NETLIST) --chains $(SCAN_CHAIN_FILE) \

@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 GROUPS = 4
 CHAINS_PER_GROUP = 6
@@ -15,6 +16,8 @@ CHAIN_SPREAD = 0.05
 BUFFER_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 NONINVERTING_CELL = re.compile(r"^(BUF|HB)")
 SCAN_FLOP_CELL = re.compile(r"^SDF")
+FLOP_CELL = re.compile(r"^(SDF|DFF)")
+INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 GATE_CELL = re.compile(r"^ICG")
 TEST_PORT = re.compile(r"^(test_mode|scan_en|scan_in|scan_clk)")
 SCAN_CLOCK_PORT = re.compile(r"^scan_clk(\d+)$")
@@ -237,52 +240,90 @@ def trace_back(netlist, net):
     return None
 
 
-def single_flop_load(netlist, net):
+def flop_roots(netlist, blocks):
+    memo = {}
+    roots = {}
+    for name, (cell, _) in netlist.instances.items():
+        if FLOP_CELL.match(cell) or GATE_CELL.match(cell) or cell in blocks:
+            sources = clock_sources(netlist, netlist.net(name, clock_pin(netlist, name)), memo)
+            roots[name] = tuple(sorted(port for port in sources if not TEST_PORT.match(port)))
+    return roots
+
+
+def buffered_source(netlist, net):
+    cells = []
     while True:
-        loads = [load for load in netlist.loads.get(net, []) if not (load[0] == "pin" and load[2] == "SI")]
-        if len(loads) != 1 or loads[0][0] != "pin":
-            return None
-        instance, pin = loads[0][1], loads[0][2]
-        cell = netlist.cell(instance)
-        if SCAN_FLOP_CELL.match(cell) and pin == "D":
-            return instance
-        if not BUFFER_CELL.match(cell):
-            return None
-        net = netlist.net(instance, "Y")
-
-
-def foreign_source(netlist, net, own_root, roots, clock_ports):
-    pending = [net]
-    seen = set()
-    while pending and len(seen) < 400:
-        net = pending.pop()
-        if net is None or net in seen:
-            continue
-        seen.add(net)
         driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port" or not BUFFER_CELL.match(netlist.cell(driver[1])):
+            return driver, cells
+        cells.append(driver[1])
+        net = netlist.net(driver[1], "A")
+
+
+def next_stage(netlist, net, module, roots):
+    # flops of the same clock and module that the output reaches through buffers and inverters alone, scan inputs aside
+    root = roots[module[1]]
+    found = []
+    pending = [(net, [])]
+    while pending:
+        net, cells = pending.pop()
+        for load in netlist.loads.get(net, []):
+            if load[0] != "pin" or load[2] == "SI":
+                continue
+            cell = netlist.cell(load[1])
+            if (FLOP_CELL.match(cell) and load[2] == "D" and roots.get(load[1]) == root
+                    and load[1].startswith(module[0])):
+                found.append((load[1], cells))
+            elif BUFFER_CELL.match(cell) and load[2] == "A" and len(cells) < 8:
+                pending.append((netlist.net(load[1], "Y"), cells + [load[1]]))
+    return found[0] if len(found) == 1 else None
+
+
+def find_synchronizers(netlist, blocks, asynchronous):
+    """First stage of each synchronizer with its stages and the cells between each pair of them.
+
+    A first stage takes its D, through buffers and inverters alone, from an asynchronous input or from a
+    register of another clock, and drives exactly one register of its own clock and module in the same way."""
+    roots = flop_roots(netlist, blocks)
+    found = {}
+    for name, (cell, _) in sorted(netlist.instances.items()):
+        if not FLOP_CELL.match(cell):
+            continue
+        driver, _ = buffered_source(netlist, netlist.net(name, "D"))
         if driver is None:
             continue
         if driver[0] == "port":
-            if not TEST_PORT.match(driver[1]) and driver[1] not in clock_ports:
-                return True
+            foreign = driver[1] in asynchronous
+        else:
+            foreign = driver[1] in roots and roots[driver[1]] != roots[name]
+        if not foreign:
             continue
-        cell, pins = netlist.instances[driver[1]]
-        if SCAN_FLOP_CELL.match(cell) or driver[1] in roots:
-            if roots.get(driver[1]) != own_root:
-                return True
-            continue
-        if GATE_CELL.match(cell):
-            continue
-        for pin in pins:
-            if netlist.directions[cell].get(pin) == "INPUT":
-                pending.append(netlist.net(driver[1], pin))
-    return False
+        stages = [name]
+        links = []
+        while len(stages) < 8:
+            output = "QN" if "QN" in netlist.instances[stages[-1]][1] else "Q"
+            step = next_stage(netlist, netlist.net(stages[-1], output), (name[:name.rfind(".") + 1], name), roots)
+            if step is None or step[0] in stages:
+                break
+            stages.append(step[0])
+            links.append([netlist.cell(cell) for cell in step[1]])
+        if len(stages) > 1:
+            found[name] = (stages, links)
+    return found
+
+
+def whole(links):
+    return all(len(cells) <= 1 and all(INVERTER_CELL.match(cell) for cell in cells) for cells in links)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check scan chains against the stitched netlist.")
     parser.add_argument("chains", help="chain description written by the stitch step")
     parser.add_argument("netlist", help="stitched gate-level netlist")
+    parser.add_argument("--synthesized", required=True,
+                        help="synthesized netlist, whose synchronizers the stitched netlist must keep whole")
+    parser.add_argument("--crossings", required=True,
+                        help="sign-off configuration whose crossings name the asynchronous inputs")
     parser.add_argument("--lef", nargs="*", help="LEF files for pin directions (default: the ASAP7 platform's)")
     args = parser.parse_args()
 
@@ -329,17 +370,12 @@ def main():
 
     # groups by the scan clock each element reaches
     memo = {}
-    clock_ports = set()
-    roots = {}
     element_group = {}
     for name, (cell, _) in netlist.instances.items():
         if not (SCAN_FLOP_CELL.match(cell) or GATE_CELL.match(cell) or cell in blocks):
             continue
         sources = clock_sources(netlist, netlist.net(name, clock_pin(netlist, name)), memo)
         scan_clocks = sorted(int(SCAN_CLOCK_PORT.match(port).group(1)) for port in sources if SCAN_CLOCK_PORT.match(port))
-        functional = sorted(port for port in sources if not TEST_PORT.match(port))
-        clock_ports.update(functional)
-        roots[name] = tuple(functional)
         if len(scan_clocks) != 1:
             flag("grouping", f"{name} reaches scan clocks {scan_clocks}")
             continue
@@ -382,14 +418,36 @@ def main():
             if ("port", "test_mode") not in inputs.values() or expected not in inputs.values():
                 flag("wiring", f"scan_out[{index}] gate inputs {inputs} are not test_mode and {expected[1]}")
 
-    # no chain ends on a synchronizer's first stage
-    first_stages = []
-    for name in sorted(scan_flops):
-        following = single_flop_load(netlist, netlist.net(name, "QN"))
-        if following is None or roots.get(following) != roots.get(name):
+    # synchronizers as synthesized, each with the same stages and no cell added between two of them
+    with open(args.crossings, "rb") as stream:
+        crossings = tomllib.load(stream).get("crossing", [])
+    asynchronous = {name for crossing in crossings for name in crossing["from"] if name in netlist.ports}
+    if not asynchronous:
+        flag("synchronizer", f"{args.crossings} names no input port as a crossing source")
+    synthesized = find_synchronizers(Netlist(args.synthesized, directions), blocks, asynchronous)
+    synchronizers = find_synchronizers(netlist, blocks, asynchronous)
+    if not synthesized:
+        flag("synchronizer", f"{args.synthesized} holds no synchronizer")
+    first_stages = sorted(synchronizers)
+    for name, (stages, links) in sorted(synthesized.items()):
+        if name not in synchronizers:
+            flag("synchronizer", f"{name} is no synchronizer first stage here")
             continue
-        if foreign_source(netlist, netlist.net(name, "D"), roots.get(name), roots, clock_ports):
-            first_stages.append(name)
+        found_stages, found_links = synchronizers[name]
+        if found_stages != stages:
+            flag("synchronizer", f"{name} has stages {' '.join(found_stages)}, not {' '.join(stages)}")
+        for index, (cells, found_cells) in enumerate(zip(links, found_links)):
+            if len(found_cells) > len(cells):
+                flag("synchronizer", f"{found_cells} lie between {found_stages[index]} and {found_stages[index + 1]}, "
+                                     f"where the synthesized netlist has {cells}")
+    kept = [name for name in first_stages if whole(synchronizers[name][1])]
+    if len(first_stages) < len(synthesized):
+        flag("synchronizer", f"{len(first_stages)} synchronizer first stages, against {len(synthesized)} synthesized")
+    if len(kept) < len([name for name in synthesized if whole(synthesized[name][1])]):
+        flag("synchronizer", f"{len(kept)} synchronizers without cells between their stages, against "
+                             f"{len([name for name in synthesized if whole(synthesized[name][1])])} synthesized")
+
+    # no chain ends on a synchronizer's first stage
     for index, cells in sorted(chains.items()):
         if cells and cells[-1] in first_stages:
             flag("synchronizer end", f"chain {index} ends on synchronizer first stage {cells[-1]}")
@@ -397,7 +455,10 @@ def main():
     print(f"chains {len(chains)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)} "
           f"(spread {100 * chain_spread:.2f} %), scan flops {len(scan_flops)}")
     print(f"group sizes {group_sizes} (spread {100 * group_spread:.2f} %)")
-    print(f"synchronizer first stages {len(first_stages)}: {' '.join(first_stages)}")
+    print(f"synchronizer first stages {len(first_stages)}, {len(synthesized)} synthesized: {' '.join(first_stages)}")
+    for name in first_stages:
+        stages, links = synchronizers[name]
+        print(f"  {len(stages)} stages from {name}, cells between them {links}")
     shown = collections.Counter()
     for category, text in violations:
         shown[category] += 1
