@@ -257,6 +257,100 @@ copies the configuration into ``clk`` again without being asked, and
 ``fill_ready`` stays low until that copy has landed. ``test_mode`` bypasses
 both synchronizers.
 
+Synchronizers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Instance
+     - Clock
+     - Stages
+     - Input
+   * - ``u_rst_sync_clk``
+     - ``clk``
+     - 3
+     - ``rst_n``
+   * - ``u_rst_sync_pclk``
+     - ``pclk``
+     - 3
+     - ``presetn``
+   * - ``u_cfg_sync.u_sync_req``
+     - ``clk``
+     - 2
+     - The request from the ``pclk`` side
+   * - ``u_cfg_sync.u_sync_ack``
+     - ``pclk``
+     - 2
+     - The acknowledge from the ``clk`` side
+
+The scan flip-flops of the kit have an inverted output only, so each stage
+drives the next through one inverter, which synthesis places. The layout adds
+no cell between two stages. The stages of each synchronizer abut in one row,
+take their clock from one leaf of the tree, and follow each other on one scan
+chain, and the nets and inverters between them are kept from repair. Hold
+between stages is met by the shared leaf without delay cells. The flow stops
+when a synchronizer is split across leaves or a cell other than its inverter
+lies between two stages, and the scan check fails when the final netlist holds
+fewer whole synchronizers than the synthesized one.
+
+The resolution time that a stage leaves for the next is the clock period less
+the clock-to-output delay of the stage, the inverter with its wires and the
+setup time of the next stage. The table gives it at SS in the ``func`` mode,
+on extracted parasitics with the OCV derates, for the layout built by ``make
+final`` from commit ``66bcd96``. The timer's slack on these paths is the
+resolution time less the 30 ps setup uncertainty, because the skew on a shared
+leaf is under 1 ps. In a reset synchronizer the second stage already drives the
+early reset, so the first pair of stages sets its resolution time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 12 10 20
+
+   * - Stages
+     - Period (ps)
+     - Clock to output (ps)
+     - Inverter (ps)
+     - Setup (ps)
+     - Resolution time (ps)
+   * - ``u_rst_sync_clk`` first to second
+     - 1,000
+     - 91.6
+     - 19.4
+     - 33.7
+     - 855.3
+   * - ``u_rst_sync_clk`` second to third
+     - 1,000
+     - 91.5
+     - 28.3
+     - 35.2
+     - 845.0
+   * - ``u_cfg_sync.u_sync_req``
+     - 1,000
+     - 89.7
+     - 19.2
+     - 36.0
+     - 855.1
+   * - ``u_rst_sync_pclk`` first to second
+     - 10,000
+     - 83.6
+     - 19.0
+     - 39.7
+     - 9,857.7
+   * - ``u_rst_sync_pclk`` second to third
+     - 10,000
+     - 83.5
+     - 23.0
+     - 40.8
+     - 9,852.7
+   * - ``u_cfg_sync.u_sync_ack``
+     - 10,000
+     - 84.9
+     - 19.1
+     - 39.2
+     - 9,856.8
+
 Scan
 ~~~~
 
