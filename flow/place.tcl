@@ -12,20 +12,36 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SD
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# synchronizer links
+# the timing-driven placement buffers nets as it goes, so the nets and inverters between stages are kept from it
+# the stitch must connect scan inputs to those nets, which a dont_touch net refuses, so they are released around it
+source flow/synchronizers.tcl
+set synchronizers [synchronizer_chains]
+proc hold_synchronizer_links {synchronizers held} {
+    foreach chain $synchronizers {
+        foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+            foreach object [concat {*}[synchronizer_link $stage $next]] {
+                $object setDoNotTouch $held
+            }
+        }
+    }
+}
+hold_synchronizer_links $synchronizers 1
+
 # first global placement
 global_placement -timing_driven -density 0.6
 
 # synchronizer stages
 # each synchronizer's stages are moved beside its first stage and held FIRM from here on, so that the scan stitch keeps them in one run and the tree puts them on one leaf
-source flow/synchronizers.tcl
-set synchronizers [synchronizer_chains]
 foreach chain $synchronizers {
     place_synchronizer $chain
 }
 
 # scan chains
 if {[file exists flow/scan_stitch.tcl]} {
+    hold_synchronizer_links $synchronizers 0
     source flow/scan_stitch.tcl
+    hold_synchronizer_links $synchronizers 1
     global_placement -incremental -timing_driven -density 0.6
 
     # this placement would pull the cells that the stitch put by the ports and on the test_mode tree toward their drivers, so the stitch holds them FIRM, and they are released here for legalization
@@ -40,14 +56,8 @@ foreach chain $synchronizers {
 }
 check_synchronizers place
 
-# the nets and inverters between stages are kept from repair, so that no cell is ever inserted between two stages
-foreach chain $synchronizers {
-    foreach stage [lrange $chain 0 end-1] next [lrange $chain 1 end] {
-        foreach object [concat {*}[synchronizer_link $stage $next]] {
-            $object setDoNotTouch 1
-        }
-    }
-}
+# the nets and inverters between stages stay kept from repair, so that no cell is ever inserted between two stages
+hold_synchronizer_links $synchronizers 1
 
 # version tie cells
 # the unused cell of each version bit has no net and would stay where global placement dropped it, so it is put on its partner for a later metal-only change
