@@ -2,15 +2,19 @@ BACKEND_INPUTS := flow/setup.tcl flow/scenes.tcl constraints/func.sdc constraint
 FINAL := $(FLOW)/final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route eco final gds
+.PHONY: spares cts route eco final gds
 
+spares: $(FLOW)/spares.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
 final: $(FINAL)/dslash_tile.def
 gds: $(FINAL)/dslash_tile.gds
 
-$(HASH)/cts.sha: $(FLOW)/place.odb FORCE
+$(HASH)/spares.sha: $(FLOW)/place.odb FORCE
+	@$(call update_hash,$< flow/setup.tcl flow/spares.tcl)
+
+$(HASH)/cts.sha: $(FLOW)/spares.odb FORCE
 	@$(call update_hash,$< flow/cts.tcl $(BACKEND_INPUTS))
 
 $(HASH)/route.sha: $(FLOW)/cts.odb FORCE

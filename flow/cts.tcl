@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $results/place.odb
+read_db $results/spares.odb
 source flow/scenes.tcl
 
 set block [ord::get_db_block]
