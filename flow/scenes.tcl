@@ -49,15 +49,20 @@ proc repair_hold {margin} {
     set_dont_use {HB*xp67_ASAP7*}
 }
 
-# SLVT share of the cells and hold buffer share of the cell area, taps and fill aside
+# SLVT share of the cells and hold buffer share of the cell area, taps, fill and spares aside
 proc report_cell_shares {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cells 0
+    set spares 0
     set slvt 0
     set cell_area 0.0
     set hold_area 0.0
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         set master [$inst getMaster]
         if {[$master getType] ne "CORE"} continue
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -70,6 +75,6 @@ proc report_cell_shares {stage} {
             set hold_area [expr {$hold_area + $area}]
         }
     }
-    puts [format "%s: %d cells, %.1f %% SLVT, hold buffers %.1f um2 or %.2f %% of %.0f um2" $stage $cells \
-        [expr {100.0 * $slvt / $cells}] $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+    puts [format "%s: %d cells, %.1f %% SLVT, hold buffers %.1f um2 or %.2f %% of %.0f um2, %d spare cells aside" $stage $cells \
+        [expr {100.0 * $slvt / $cells}] $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area $spares]
 }
