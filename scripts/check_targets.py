@@ -11,15 +11,18 @@ SHIFT_PERIOD_PS = 10000.0
 INSTANCES_TARGET = 56000
 INSTANCES_TOLERANCE = 0.05
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP|fakeram)")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def placed_instances(def_path):
     text = open(def_path).read()
     body = text.split("\nCOMPONENTS", 1)[1].split("\nEND COMPONENTS", 1)[0]
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", body, re.M)
-    if not masters:
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body, re.M)
+    if not components:
         sys.exit(f"check_targets: no components in {def_path}")
-    return sum(1 for master in masters if not NOT_COUNTED.match(master))
+    placed = [name for name, master in components if not NOT_COUNTED.match(master)]
+    spares = sum(1 for name in placed if SPARE.match(name))
+    return len(placed) - spares, spares
 
 
 def main():
@@ -59,11 +62,13 @@ def main():
                 failures.append(f"shift {corner}: groups {group} and {following} are {gap:.1f} ps apart")
 
     # placed instances
-    count = placed_instances(args.def_path)
+    # the target is the function's, so spare cells are counted apart like fill
+    count, spares = placed_instances(args.def_path)
     low = INSTANCES_TARGET * (1 - INSTANCES_TOLERANCE)
     high = INSTANCES_TARGET * (1 + INSTANCES_TOLERANCE)
-    print(f"placed instances: {count} (taps, buffers and clock cells in; fill, decap and macros out), "
-          f"target {INSTANCES_TARGET} within {INSTANCES_TOLERANCE:.0%}")
+    print(f"placed instances: {count} of the function (taps, buffers and clock cells in; fill, decap, macros "
+          f"and spares out), target {INSTANCES_TARGET} within {INSTANCES_TOLERANCE:.0%}")
+    print(f"spare cells: {spares}, {count + spares} placed instances with them")
     if not low <= count <= high:
         failures.append(f"{count} placed instances lie outside {low:.0f} to {high:.0f}")
 
