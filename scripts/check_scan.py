@@ -18,6 +18,7 @@ SCAN_FLOP_CELL = re.compile(r"^SDF")
 GATE_CELL = re.compile(r"^ICG")
 TEST_PORT = re.compile(r"^(test_mode|scan_en|scan_in|scan_clk)")
 SCAN_CLOCK_PORT = re.compile(r"^scan_clk(\d+)$")
+SPARE = re.compile(r"^spare_\d+_")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -314,8 +315,13 @@ def main():
         flag("chain length", f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * chain_spread:.1f} %")
 
     # every scan flop on exactly one chain
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP_CELL.match(cell)}
-    plain_flops = sorted(name for name, (cell, _) in netlist.instances.items() if cell.startswith("DFF"))
+    # spare flip-flops stay off the chains, and only their names set them aside
+    spare_flops = sorted(name for name, (cell, _) in netlist.instances.items()
+                         if SPARE.match(name) and (cell.startswith("DFF") or SCAN_FLOP_CELL.match(cell)))
+    scan_flops = {name for name, (cell, _) in netlist.instances.items()
+                  if SCAN_FLOP_CELL.match(cell) and not SPARE.match(name)}
+    plain_flops = sorted(name for name, (cell, _) in netlist.instances.items()
+                         if cell.startswith("DFF") and not SPARE.match(name))
     if plain_flops:
         flag("coverage", f"{len(plain_flops)} flops are not scan flops, first {plain_flops[0]}")
     placed = collections.Counter(name for cells in chains.values() for name in cells)
@@ -333,7 +339,7 @@ def main():
     roots = {}
     element_group = {}
     for name, (cell, _) in netlist.instances.items():
-        if not (SCAN_FLOP_CELL.match(cell) or GATE_CELL.match(cell) or cell in blocks):
+        if SPARE.match(name) or not (SCAN_FLOP_CELL.match(cell) or GATE_CELL.match(cell) or cell in blocks):
             continue
         sources = clock_sources(netlist, netlist.net(name, clock_pin(netlist, name)), memo)
         scan_clocks = sorted(int(SCAN_CLOCK_PORT.match(port).group(1)) for port in sources if SCAN_CLOCK_PORT.match(port))
@@ -397,6 +403,7 @@ def main():
     print(f"chains {len(chains)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)} "
           f"(spread {100 * chain_spread:.2f} %), scan flops {len(scan_flops)}")
     print(f"group sizes {group_sizes} (spread {100 * group_spread:.2f} %)")
+    print(f"spare flops off the chains {len(spare_flops)}")
     print(f"synchronizer first stages {len(first_stages)}: {' '.join(first_stages)}")
     shown = collections.Counter()
     for category, text in violations:
