@@ -70,7 +70,7 @@ ci-flow: check-floorplan
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: pin-order picture ir-maps
+.PHONY: pin-order picture ir-maps list-spares
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -114,9 +114,15 @@ final-checks: $(FINAL)/dslash_tile.gds
 		--build $(FLOW)/scan_sim_final --simulator "$(call gate_sim,scan_tb)" || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	python3 scripts/check_targets.py --log $(LOGS)/final.log --def $(FINAL)/dslash_tile.def || status=1; \
+	python3 scripts/spares.py $(FINAL)/dslash_tile.def > $(FINAL)/spares.txt || status=1; \
+	tail -2 $(FINAL)/spares.txt; \
 	python3 scripts/bump_sources.py $(FINAL)/dslash_tile.def $(FLOW)/bumps.toml && \
 		cmp -s $(FLOW)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
 	exit $$status
+
+# spare groups of the final layout, and the free spares nearest a point: make list-spares NEAR="X Y" KIND=nand
+list-spares: $(FINAL)/dslash_tile.def
+	python3 scripts/spares.py $< $(if $(NEAR),--near $(NEAR)) $(if $(KIND),--kind $(KIND))
 
 clean-flow:
 	rm -rf $(FLOW)
