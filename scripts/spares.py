@@ -87,10 +87,12 @@ def main():
     free = {}
     for number, cells in sorted(groups.items()):
         low = f"spare_{number}_low"
-        if set(cells) != set(mix):
-            missing = sorted(set(mix) - set(cells))
-            extra = sorted(set(cells) - set(mix))
-            faults.append(f"group {number} lacks {missing} or has extra {extra}")
+        missing = sorted(set(mix) - set(cells))
+        if missing:
+            faults.append(f"group {number} lacks {', '.join(missing)}")
+        extra = sorted(set(cells) - set(mix))
+        if extra:
+            faults.append(f"group {number} has cells of no kind in the mix: {', '.join(extra)}")
         for kind, (name, master, x, y) in cells.items():
             if kind in mix and not master.startswith(mix[kind] + "_"):
                 faults.append(f"{name} is {master}, not {mix[kind]}")
