@@ -67,7 +67,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--near", nargs=2, type=float, metavar=("X", "Y"), help="list the free spares nearest this point (um)")
-    parser.add_argument("--kind", help="with --near, only spares of this kind (for example nand0, or nand for both)")
+    parser.add_argument("--kind", help="with --near, only kinds that begin so (nand for nand0 and nand1, mux for both cells of the multiplexer)")
     args = parser.parse_args()
 
     mix = group_mix(args.flow)
@@ -149,7 +149,7 @@ def main():
         candidates = []
         for cells in groups.values():
             for kind, (name, master, x, y) in cells.items():
-                if free.get(name) and (not args.kind or kind.rstrip("0123456789") == args.kind or kind == args.kind):
+                if free.get(name) and kind.startswith(args.kind or ""):
                     candidates.append((abs(x - x0) + abs(y - y0), name, master, x, y))
         if not candidates:
             faults.append(f"no free spare of kind {args.kind} is left")
