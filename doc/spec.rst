@@ -432,6 +432,99 @@ south edge carries 81 APB pins, 48 scan data pins, 4 scan clocks, ``scan_en``,
 ``test_mode``, both clocks and both resets. ``clk`` sits under the clock root
 at about x = 119 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare gates join the placed design before the clock tree is built,
+so that a later functional fix can be made in the metal layers alone. The
+number of groups follows the cell area and their places follow the density of
+the logic. The standard-cell area is cut into tiles of 20 um, and the tiles
+are walked row by row in alternate directions while their cell area (taps and
+macros aside) is added up. Each time another 150 um2 is complete, a group is
+placed at the cell centroid of that tile. A register that is then more than
+30 um (Manhattan) from every group centre gets a group at its own place, until
+none is left. The distance keeps the patch wire from a spare to the logic it
+serves short, since 30 um of signal wire is about 5 fF by the kit's wire
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 26
+
+   * - Function
+     - Cells (RVT)
+     - Count
+     - Kinds
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - ``inv0``, ``inv1``
+   * - Buffer
+     - ``BUFx2``
+     - 2
+     - ``buf0``, ``buf1``
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - ``nand0``, ``nand1``
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - ``nor0``, ``nor1``
+   * - AND-OR-invert
+     - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - ``aoi21``, ``aoi22``
+   * - OR-AND-invert
+     - ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - ``oai21``, ``oai22``
+   * - Two-input multiplexer
+     - ``AO22x1`` and ``INVx1``
+     - 1 each
+     - ``mux_ao22``, ``mux_inv``
+   * - Flip-flop
+     - ``DFFHQNx1``
+     - 1
+     - ``flop``
+   * - Tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ``tie_low``, ``tie_high``
+
+The kit's library has no MUX2 cell, so the multiplexer is an ``AO22x1`` whose
+second AND takes the select and whose first takes it through the ``INVx1``.
+Every cell of a group is named ``spare_N_KIND`` (group N, kind as in the
+table), so a script finds them by name. Every input of a group, the
+flip-flop's clock and data included, is on the output of its ``TIELOx1``
+(net ``spare_N_low``), every output is open, and the ``TIEHIx1`` is left free
+for a fix that needs a constant one. The cells are among those that the flow
+allows.
+
+Only the spares move when they are legalized, because every other cell is
+locked, and the stage fails if a cell lies more than 5 um from the mean of its
+group, so the tie cells sit beside their gates. The spare cells and tie nets
+are dont_touch, so timing and design repair leave them alone, and design
+repair reports each tie net, with its 33 loads, as held. The spare
+flip-flop is no scan flip-flop and lies on no chain, and its clock is tied,
+so it is on no clock tree. The scan check sets it aside by its name. A fix must
+lift dont_touch from the cells and nets that it connects, because a dont_touch
+cell or net takes no new connection.
+
+The sign-off checks need no setting for the spares. Equivalence and the RTL
+comparison count the same registers with and without them, because nothing
+observes a spare flip-flop, and the crossing, clock and constraint checks find
+no register whose clock pin can switch without a clock, because the spare
+clocks are tied.
+
+``make list-spares`` lists the groups of the final DEF with their cells,
+places and state (a cell is free while its inputs are on its tie net and its
+outputs are open), and ``NEAR="X Y" KIND=nand`` adds the free spares nearest
+to a point whose kinds begin with the name given. The final checks run the
+same listing, which fails on a layout without spares, a group unlike the
+table, a group spread over more than 5 um and a register more than 30 um from
+every group.
+
 Power grid and IR drop
 ----------------------
 
@@ -604,6 +697,31 @@ repair buffers come on top of the 52,541 placed cells. LANES = 3 would land
 about as far below the estimate, and LANES is the only sizing parameter, so
 the design is neither padded nor cut. The planned size is 56,000 placed
 instances, and the final layout must lie within 5% of it.
+
+Spare cells (Floorplan, section Spare cells) are physical insurance like taps
+and fill, not function, so they are counted apart. The 56,000 within 5% is
+the count of the function's placed instances, spares aside, and the SLVT and
+hold buffer shares are taken over the function's cells alone. The spares'
+area does count in the utilization over the L, to which it adds 0.19 points.
+The figures below are those of the layout built with ``make gds`` from commit
+``3f2b15f``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells
+     - Placed instances
+     - Cell area, taps and fill aside
+   * - Function (taps in, fill, decap and macros out)
+     - 55,987
+     - 7,491 um2
+   * - Spare cells, 53 groups of 17
+     - 901
+     - 89.6 um2
+   * - Share of the spares
+     - 1.58% of 56,888
+     - 1.18% of 7,580 um2
 
 Verification
 ------------
