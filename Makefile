@@ -15,7 +15,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model function ci signoff final-checks
+.PHONY: equiv check-scan early test-model function ci signoff final-checks drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -105,6 +105,21 @@ signoff: $(FINAL)/dslash_tile.gds
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# drc draws for the release
+# a drc run checks a fifth of the die's windows, so the release takes several seeds, one after another, and counts the windows they cover together
+SEEDS ?= 1 2 3 4 5
+DRC_DRAWS := build/signoff/drc_draws
+
+drc-draws: $(FINAL)/dslash_tile.gds
+	@mkdir -p build/signoff; \
+	for seed in $(SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out build/signoff/drc_seed_$$seed \
+			> build/signoff/drc_seed_$$seed.log 2>&1; \
+		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt \
+		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
 final-checks: $(FINAL)/dslash_tile.gds
 	@status=0; \
