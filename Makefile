@@ -77,8 +77,8 @@ include flow/views.mk
 SUPPLY_SS := 0.63
 need_run = $(if $(RUN),,$(error name the run that made the results, as in make $@ RUN=G))
 
-pin-order:
-	python3 scripts/pin_order.py --def $(FINAL)/dslash_tile.def --out doc/pin_order.txt
+pin-order: $(VIEW_PINS)
+	cp $(VIEW_PINS) doc/pin_order.txt
 
 picture:
 	$(need_run)

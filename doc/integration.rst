@@ -147,8 +147,9 @@ bus's section of the edge.
 
 The pin list handed to the router's owner is ``pin_order.txt`` beside these
 notes, and that list, not this page, is the reference for the router's layout.
-It is generated from the final DEF by ``make pin-order`` and gives, for each
-pin, its edge, its place along the edge (west to east, or north to south), its
+It is generated from the final DEF with the other views and copied here by
+``make update-views`` (or ``make pin-order``), and gives, for each pin, its
+edge, its place along the edge (west to east, or north to south), its
 interface, its layer and the centre of its shape in um. Signals use M1 to M7
 only, and M8 and M9 carry power.
 
@@ -206,7 +207,19 @@ Hand-off views
 
 The views are built from the final database by ``make views``, which writes
 them into ``build/flow/views`` and then checks them against one another and
-against the flat timing of the routed block. ``make signoff`` builds them too.
+against the flat timing of the routed block. ``make signoff`` builds them
+before it runs sign-off.
+
+The LEF, the nine timing models, the three SDC views and the pin list are
+also committed, the first three in ``views/`` and the pin list beside these
+notes. ``make update-views`` builds and checks the views and then replaces the
+committed copies with them, so it must be run, and its result committed, after
+every change of the layout. Sign-off holds each committed copy to the one just
+built: the LEF, SDC and pin list must equal it word for word, and a Liberty
+figure may differ by 1% or 0.5 ps. Each committed file names its generator in
+its first line. The writer's stamp of the layout tool's build is left out of
+them, and they hold no date, so two builds of one layout give the same files.
+The GDS, netlist and SPEF are too large to commit and are built only.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +251,7 @@ against the flat timing of the routed block. ``make signoff`` builds them too.
      - ``dslash_tile_MODE.sdc`` for the three modes
      - Constraints of each mode as read on the final layout
    * - Pin list
-     - ``pin_order.txt`` beside these notes
+     - ``pin_order.txt``, committed beside these notes
      - Order and coordinates of every pin, for the router's owner
    * - IR results
      - Section Power above

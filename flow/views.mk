@@ -5,14 +5,15 @@ VIEW_CORNERS := SS TT FF
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/dslash_tile_$(mode).sdc)
 VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dslash_tile_$(mode)_$(corner).lib))
 VIEW_COPIES := $(addprefix $(VIEWS)/dslash_tile,.gds .v .spef _scan_chains.tsv)
-VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/dslash_tile.lef $(VIEW_SDC) $(VIEW_LIBERTY)
+VIEW_PINS := $(VIEWS)/pin_order.txt
+VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/dslash_tile.lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_PINS)
 VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 
 check_views = mkdir -p $(LOGS) && \
 	{ python3 scripts/check_views.py $(VIEWS) $(VIEWS_FLAT) --def $(FINAL)/dslash_tile.def > $(LOGS)/check_views.log 2>&1; \
 	status=$$?; cat $(LOGS)/check_views.log; exit $$status; }
 
-.PHONY: views check-views
+.PHONY: views check-views update-views
 
 # every view, then the check that holds them to one another and to the flat block
 views: $(VIEW_FILES)
@@ -20,6 +21,16 @@ views: $(VIEW_FILES)
 
 check-views:
 	@$(check_views)
+
+# committed views
+# the abstract, the timing models, the SDC and the pin list are committed, and sign-off holds each to the one just built, so they are refreshed here after every layout change
+COMMITTED_VIEWS := $(VIEWS)/dslash_tile.lef $(VIEW_SDC) $(VIEW_LIBERTY)
+
+update-views: views
+	@mkdir -p views && rm -f views/dslash_tile*
+	@cp $(COMMITTED_VIEWS) views/
+	@cp $(VIEW_PINS) doc/pin_order.txt
+	@echo "update-views: $(words $(COMMITTED_VIEWS)) views in views/ and the pin list in doc/pin_order.txt, from $(FINAL)"
 
 $(HASH)/views_lef.sha: $(FINAL)/dslash_tile.def FORCE
 	@$(call update_hash,$(FINAL)/dslash_tile.odb flow/views/lef.tcl)
@@ -39,6 +50,9 @@ $(VIEWS)/dslash_tile.v $(VIEWS)/dslash_tile.spef: $(VIEWS)/%: $(FINAL)/dslash_ti
 
 $(VIEWS)/dslash_tile_scan_chains.tsv: $(FINAL)/dslash_tile.def
 	@mkdir -p $(VIEWS) && cp $(SCAN_CHAIN_FILE) $@
+
+$(VIEW_PINS): $(FINAL)/dslash_tile.def scripts/pin_order.py
+	@mkdir -p $(VIEWS) && python3 scripts/pin_order.py --def $(FINAL)/dslash_tile.def --out $@
 
 $(VIEWS)/dslash_tile.lef: $(HASH)/views_lef.sha
 	@$(call run_stage,$(call layout,flow/views/lef.tcl),views_lef)
