@@ -94,16 +94,17 @@ ir-maps:
 FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off: each configuration whole, one at a time, then the project's own checks of the final layout
+# sign-off: the views first, because the rebuilt check holds the committed ones to them
+# then each configuration whole, one at a time, and the project's own checks of the final layout
 signoff: $(FINAL)/dslash_tile.gds
 	@status=0; \
+	$(MAKE) views || status=1; \
 	for name in $(SIGNOFF_RUNS); do \
 		signoff run signoff/$$name.toml -j $(THREADS) --out build/signoff/$$name > build/signoff_$$name.log 2>&1; \
 		tail -1 build/signoff_$$name.log; \
 		tail -1 build/signoff_$$name.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || status=1; \
 	done; \
 	$(MAKE) final-checks || status=1; \
-	$(MAKE) views || status=1; \
 	exit $$status
 
 # drc draws for the release
