@@ -15,7 +15,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model function ci signoff final-checks route-report
+.PHONY: equiv check-scan early test-model function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -77,8 +77,8 @@ include flow/views.mk
 SUPPLY_SS := 0.63
 need_run = $(if $(RUN),,$(error name the run that made the results, as in make $@ RUN=G))
 
-pin-order:
-	python3 scripts/pin_order.py --def $(FINAL)/dslash_tile.def --out doc/pin_order.txt
+pin-order: $(VIEW_PINS)
+	cp $(VIEW_PINS) doc/pin_order.txt
 
 picture:
 	$(need_run)
@@ -96,17 +96,33 @@ FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off: each configuration whole, one at a time, then the project's own checks of the final layout
+# sign-off: the views first, because the rebuilt check holds the committed ones to them
+# then each configuration whole, one at a time, and the project's own checks of the final layout
 signoff: $(FINAL)/dslash_tile.gds
 	@status=0; \
+	$(MAKE) views || status=1; \
 	for name in $(SIGNOFF_RUNS); do \
 		signoff run signoff/$$name.toml -j $(THREADS) --out build/signoff/$$name > build/signoff_$$name.log 2>&1; \
 		tail -1 build/signoff_$$name.log; \
 		tail -1 build/signoff_$$name.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || status=1; \
 	done; \
 	$(MAKE) final-checks || status=1; \
-	$(MAKE) views || status=1; \
 	exit $$status
+
+# drc draws for the release
+# a drc run checks a fifth of the die's windows, so the release takes several seeds, one after another, and counts the windows they cover together
+SEEDS ?= 1 2 3 4 5
+DRC_DRAWS := build/signoff/drc_draws
+
+drc-draws: $(FINAL)/dslash_tile.gds
+	@mkdir -p build/signoff; \
+	for seed in $(SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out build/signoff/drc_seed_$$seed \
+			> build/signoff/drc_seed_$$seed.log 2>&1; \
+		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt \
+		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
 final-checks: $(FINAL)/dslash_tile.gds
 	@status=0; \
