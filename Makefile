@@ -110,7 +110,7 @@ signoff: $(FINAL)/dslash_tile.gds
 	exit $$status
 
 # drc draws for the release
-# a drc run checks a fifth of the die's windows, so the release takes several seeds, one after another, and counts the windows they cover together
+# a drc run checks a fifth of the die's windows, so the release takes several seeds side by side, THREADS cores each, and counts the windows they cover together
 SEEDS ?= 1 2 3 4 5
 DRC_DRAWS := build/signoff/drc_draws
 
@@ -118,7 +118,10 @@ drc-draws: $(FINAL)/dslash_tile.gds
 	@mkdir -p build/signoff; \
 	for seed in $(SEEDS); do \
 		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out build/signoff/drc_seed_$$seed \
-			> build/signoff/drc_seed_$$seed.log 2>&1; \
+			> build/signoff/drc_seed_$$seed.log 2>&1 & \
+	done; \
+	wait; \
+	for seed in $(SEEDS); do \
 		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
 	done; \
 	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt \
