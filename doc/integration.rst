@@ -159,7 +159,7 @@ Power
 The functional peak is the full twelve-RHS batch on random data, and the shift
 peak is shifting random patterns. The static drop is judged at SS, 0.63 V, at
 the peak power of each mode, against 2.4% per rail (3% at 1.25 times the
-peak). The figures below are those of run J, the closure run, and the maps are
+peak). The figures below are those of run N, release 1.1, and the maps are
 drawn by ``make ir-maps`` from the voltage files of its two sign-off runs, with
 both rails on one colour scale, the bump feed points and the worst point
 marked.
@@ -173,17 +173,17 @@ marked.
      - VDD worst drop
      - VSS worst drop
    * - ``func``
-     - 28.2 mW (11.4 mW of it macros, 2.0 mW leakage)
-     - 6.41 mV (1.02%) at (85.7, 35.4) um, a clock leaf buffer of group 0
-     - 6.96 mV (1.11%) at (92.0, 48.6) um, beside the link buffers
+     - 27.8 mW (11.4 mW of it macros, 2.0 mW leakage)
+     - 6.06 mV (0.96%) at (97.7, 46.7) um, a clock leaf buffer of group 0
+     - 6.81 mV (1.08%) at (97.7, 47.0) um, the same buffer
    * - ``shift``
      - 7.1 mW (2.8 mW of it macros, 2.0 mW leakage)
-     - 1.57 mV (0.25%) at (215.9, 122.9) um
-     - 1.47 mV (0.23%) at (179.0, 117.7) um
+     - 1.51 mV (0.24%) at (227.1, 116.9) um
+     - 1.40 mV (0.22%) at (162.2, 109.1) um
 
 The power window of ``func`` runs from 3,903 to 11,679 ns of the workload,
 all twelve RHS computing, and that of ``shift`` from 3,943 to 6,943 ns of
-shifting random patterns. The drop is at most 1.11% against the limit of
+shifting random patterns. The drop is at most 1.08% against the limit of
 2.4%. The macro power is the specification's figure for each macro access,
 added to the Liberty's (specification, section Power grid and IR drop), so
 the figures are estimates.
@@ -242,8 +242,9 @@ The GDS, netlist and SPEF are too large to commit and are built only.
      - Timing model of the routed block with its extracted parasitics
    * - Netlist
      - ``dslash_tile.v``, ``dslash_tile_scan_chains.tsv``
-     - Final netlist without taps and fill, with its 24 scan chains, and the
-       order of the registers in each chain
+     - Final netlist without taps and fill, with the spare cells
+       (``spare_N_KIND``) and its 24 scan chains, and the order of the
+       registers in each chain
    * - SPEF
      - ``dslash_tile.spef``
      - Parasitics of the final layout
@@ -330,9 +331,9 @@ that the constraints give. A port under set_max_delay is compared with the
 ordinary check against its capturing register, as in the model. The check
 also fails on a missing view, a port it cannot find, a line it cannot parse,
 a lost exception reason and a port budget that differs from the
-specification's. On the views of run L every
+specification's. On the views of run N (release 1.1) every
 port sat at its DEF pin, and the largest difference between a model and the
-flat timing was 0.93 ps (``shift`` and ``capture`` at SS).
+flat timing was 0.74 ps (``shift`` and ``capture`` at SS).
 
 Any figure on a path through the SRAM macros rests on their typical-only
 Liberty and is an estimate.

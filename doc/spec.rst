@@ -351,6 +351,11 @@ early reset, so the first pair of stages sets its resolution time.
      - 39.2
      - 9,856.8
 
+In the layout of release 1.1 (run N) the final stage reports setup slacks at
+SS of 819.3 to 826.7 ps between the ``clk`` stages and 9,823.1 to 9,827.7 ps
+between the ``pclk`` stages, which are resolution times of 849.3 to 856.7 ps
+and 9,853.1 to 9,857.7 ps, and hold slacks at FF of 31.5 to 35.1 ps.
+
 Scan
 ~~~~
 
@@ -796,9 +801,9 @@ Spare cells (Floorplan, section Spare cells) are physical insurance like taps
 and fill, not function, so they are counted apart. The 56,000 within 5% is
 the count of the function's placed instances, spares aside, and the SLVT and
 hold buffer shares are taken over the function's cells alone. The spares'
-area does count in the utilization over the L, to which it adds 0.19 points.
-The figures below are those of the layout built with ``make gds`` from commit
-``3f2b15f``.
+area does count in the utilization over the L, to which it adds about 0.2
+points. The figures below are those of release 1.1 (run N, the layout of
+commit ``ca7a49a`` built with ``make gds THREADS=8``).
 
 .. list-table::
    :header-rows: 1
@@ -808,14 +813,14 @@ The figures below are those of the layout built with ``make gds`` from commit
      - Placed instances
      - Cell area, taps and fill aside
    * - Function (taps in, fill, decap and macros out)
-     - 55,987
-     - 7,491 um2
-   * - Spare cells, 53 groups of 17
-     - 901
-     - 89.6 um2
+     - 56,084
+     - 7,487 um2
+   * - Spare cells, 55 groups of 17
+     - 935
+     - 93.0 um2
    * - Share of the spares
-     - 1.58% of 56,888
-     - 1.18% of 7,580 um2
+     - 1.64% of 57,019
+     - 1.23% of 7,580 um2
 
 Verification
 ------------

@@ -152,3 +152,14 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,992
      - Release 1.0
+   * - N
+     - ``ca7a49a``
+     - ``make gds THREADS=8`` from an empty build folder, views, both
+       sign-off runs whole with ``--record``, final checks, drc draws
+     - +26.4
+     - 0
+     - +14.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,049
+     - Release 1.1

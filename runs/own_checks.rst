@@ -70,3 +70,25 @@ fail, and passes on the real design.
    * - DRC marker picture (``scripts/drc_marker_picture.py``)
      - a marker outside the die
      - exit 1, no shape at the marker
+   * - router report classes (``scripts/route_report.py``)
+     - release 1.0's post-fill router report, with its markers at the
+       back-to-back macros
+     - exit 1, 1,977 defects at a macro beside 572 boundary pin markers
+   * - synchronizer comparison (``scripts/check_scan.py --synthesized``)
+     - release 1.0's final netlist against its synthesized netlist
+     - exit 1, a hold buffer beside the inverter between the first two stages
+       of ``u_rst_sync_clk``, and 3 synchronizers without cells between their
+       stages against 4 synthesized
+   * - spare listing (``scripts/spares.py``)
+     - the placed DEF, before the spare stage; a copy of the final DEF with one
+       spare cell deleted, one moved by 40 um, and all groups but one removed
+     - exit 1 in each case: no spare cells, a group short of a kind, a group
+       spread 37.5 um from its centre, a register 288.6 um from every group
+   * - scan check, spare flip-flops
+     - a netlist with one spare flip-flop renamed away from ``spare_``
+     - exit 1, one flop that is no scan flop
+   * - drc draws (``scripts/drc_draws.py``)
+     - a draw without its report, a truncated report, a draw whose drc check
+       failed, a draw of another GDS, a cut count unlike the note, two cuts
+       in one window, a marker outside the placed windows
+     - exit 1 in each case
