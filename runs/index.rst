@@ -163,3 +163,14 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 26,049
      - Release 1.1
+   * - O
+     - ``97f7663``
+     - ``make signoff THREADS=8`` from a clean checkout, then both
+       configurations with ``--release``
+     - +26.4
+     - 0
+     - +14.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,049
+     - Release 1.1

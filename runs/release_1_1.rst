@@ -1,5 +1,5 @@
-Release 1.1 (run N)
-===================
+Release 1.1 (runs N and O)
+==========================
 
 Release 1.0 (commit ``4b417aa``) signed off, but a reading of the router's
 own reports and of the final netlist found defects that sign-off cannot see,
@@ -22,7 +22,43 @@ Runs
    * - N
      - ``ca7a49a``
      - ``make gds THREADS=8`` from an empty build folder, ``make
-       update-views``, both configurations whole with ``--record``
+       update-views``, both configurations whole with ``--record``, and the
+       drc check with seeds 1 to 6 (``make drc-draws``)
+   * - O
+     - ``97f7663``
+     - ``make signoff THREADS=8`` from a clean checkout, then both
+       configurations with ``--release`` on its layout
+
+Run O builds commit ``97f7663``, whose README gives run N's figures. It built
+the layout, the views and both sign-off runs in 53 minutes, the flow itself in
+about 7.
+Its final DEF is byte-identical to run N's (sha256 ``fed5b6c25ff5...``), and
+its GDS equals run N's once the date fields of the library and structure
+headers are set aside (compared with a scratch script, not committed), so the
+release database is rebuilt from committed files by ``make gds THREADS=8``.
+Every check of ``make signoff`` passed, and the record check compared run O
+with ``runs/signoff.csv`` (20 of 20 items each)::
+
+    SIGNOFF PASS dslash_tile: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS dslash_tile-shift: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    check_floorplan: pass
+    scan check passed
+    scan simulation PASS: 24 chains, 8692 flops, longest chain 365
+    reset simulation PASS
+    check_targets: pass
+    route_report: 0 defects, 572 boundary pin markers
+    spares: pass
+    check_views: PASS
+
+The lock check is not applicable in a checkout without the lock folder beside
+it, and ``signoff lock`` passed in the working repository. Both
+configurations were then run with ``--release`` on run O's layout, one after
+the other (10 threads)::
+
+    SIGNOFF PASS dslash_tile: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS dslash_tile-shift: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Each report gives release true and no check left unrun.
 
 Before and after
 ----------------
@@ -189,6 +225,36 @@ holds a date, so two builds of one layout give equal files. The check was
 seen to fail on a Liberty arc raised by 5% and on a LEF pin moved by 48 nm.
 In run N the check passed with 14 of 14 items in both configurations.
 
+DRC draws
+---------
+
+The drc check judges 124 of the die's 616 windows a run, drawn by a seed.
+``make drc-draws`` runs it with several seeds side by side, each with its own
+output folder, and ``scripts/drc_draws.py`` places each draw's cut windows on
+the die's grid and counts the windows that the draws cover together. Windows
+that hold no layout (72, all in the notch) are cut as a lone tap cell, cannot
+be placed, and are counted apart. Run N, on its final GDS, with seed 0 the
+draw of its own sign-off run and seeds 1 to 6 run two at a time beside other
+runs, at two cores each (about 37 minutes a draw)::
+
+    d    r    c         d    r    a    w    s         o    n         b    u    i    l    d    /    f    l    o    w    /    f    i    n    a    l    /    d    s    l    a    s    h    _    t    i    l    e    .    g    d    s         (    s    h    a    2    5    6         2    5    9    c    9    d    2    e    b    a    4    1    8    3    5    f    )    ,         6    1    6         w    i    n    d    o    w    s         o    f         9    .    7    8    2         x         9    .    6    2    2         u    m    ,         5    4    4         o    f         t    h    e    m         h    o    l    d    i    n    g         l    a    y    o    u    t    
+              s    e    e    d              d    r    a    w    n              l    a    y    o    u    t              e    m    p    t    y                   n    e    w              j    u    d    g    e    d                   s    t    o    c    k              u    n    i    o    n              r    u    n    
+                             0                        1    2    4                             1    2    0                                  4                   1    2    0                                       0                   9    1    9    2    0                        1    2    0              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    s    l    a    s    h    _    t    i    l    e    
+                             1                        1    2    4                             1    2    0                                  4                        5    4                                       0                   9    0    5    3    4                        1    7    4              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    1    
+                             2                        1    2    4                             1    2    4                                  0                        3    3                                       0                   9    0    5    3    4                        2    0    7              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    2    
+                             3                        1    2    4                             1    2    1                                  3                        2    2                                       0                   9    1    3    9    3                        2    2    9              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    3    
+                             4                        1    2    4                             1    2    3                                  1                        1    6                                       0                   9    3    8    1    4                        2    4    5              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    4    
+                             5                        1    2    4                             1    1    8                                  6                        1    8                                       0                   8    9    0    4    6                        2    6    3              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    5    
+                             6                        1    2    4                             1    2    2                                  2                        1    6                                       0                   9    2    7    2    0                        2    7    9              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    6    
+    u    n    i    o    n    :         2    7    9         o    f         t    h    e         5    4    4         w    i    n    d    o    w    s         t    h    a    t         h    o    l    d         l    a    y    o    u    t         (    5    1    .    3    %    )    ,         6    1    6         w    i    n    d    o    w    s         o    n         t    h    e         d    i    e    ,         o    v    e    r         7         d    r    a    w    s         w    i    t    h         0         j    u    d    g    e    d         m    a    r    k    e    r    s    
+    2    0         w    i    n    d    o    w    s         d    r    a    w    n         i    n         a    l    l         h    o    l    d         n    o    t    h    i    n    g         o    f         t    h    e         l    a    y    o    u    t    ,         a    s         i    n         t    h    e         n    o    t    c    h    ,         a    n    d         a    r    e         c    u    t         a    s         t    h    e    i    r         n    e    a    r    e    s    t         t    a    p         a    l    o    n    e    
+
+No draw judged a marker beyond the stock block's. Seven draws covered 279 of
+the 544 windows that hold layout (51.3%). The check favors windows with many
+wires, so each further seed adds fewer new windows (120, then 54, 33, 22, 16,
+18 and 16), and the other half of the layout, the sparser part, was not
+judged.
+
 Spare cells and version field
 -----------------------------
 
@@ -243,7 +309,8 @@ two clock gates of group 1::
 Not checked
 -----------
 
-- The drc check judges sampled windows only, 124 of 616 a run.
+- The drc check judges sampled windows only, and the seven draws of run N
+  left 265 of the 544 windows that hold layout unjudged.
 - Sign-off reads the SRAM macros as black boxes, so the macro spacing rests
   on the router's own check after fill, which the route report reads.
 - The 572 notch-edge pin markers were explained from the DEF, the LEF view
