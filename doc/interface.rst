@@ -458,7 +458,20 @@ APB registers
 -------------
 
 The slave follows APB3 with zero wait states outside reset. Registers are
-decoded on ``apb_paddr[11:2]``, and bits 1:0 are ignored.
+32-bit words decoded on ``apb_paddr[11:2]``. APB3 has no byte strobes, so a
+transfer whose byte offset ``apb_paddr[1:0]`` is not 00 is refused, read or
+write, at every offset (see the refused cases below).
+
+.. note:: Changes in release 1.2
+
+   Release 1.1 ignored ``apb_paddr[1:0]``, so that a byte or half-word access
+   reached the word that holds it: a write of 0x1111 to offset 0x5 loaded
+   GEOMETRY with 0x1111 and was not refused, and a read at 0x9 returned
+   LINK_SCALE. From release 1.2 every transfer with ``apb_paddr[1:0]`` other
+   than 00 is refused: ``apb_pslverr`` high, ``apb_prdata`` 0, and no effect on
+   any register or on the configuration handshake. Aligned transfers are
+   unchanged. The ID version field reads 0x03. The change is made in the metal
+   layers of the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +485,7 @@ decoded on ``apb_paddr[11:2]``, and bits 1:0 are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x4453_02LL
+     - 0x4453_03LL
      - [31:16] 0x4453, [15:8] version, [7:0] LANES
    * - 0x004
      - GEOMETRY
@@ -506,9 +519,9 @@ that changes the layout.
    * - 1.1
      - 0x02
      - Tie cells, metal-programmable
-   * - Metal-only revision of 1.1
-     - 0x03 on
-     - The same tie cells, rewired
+   * - 1.2, a metal-only change of 1.1
+     - 0x03
+     - The same tie cells, bit 0 rewired from its low to its high cell
 
 Each version bit has a high and a low tie cell beside the APB registers
 (``u_apb.u_version.g_bit[N].u_high`` and ``u_low``), and only the cell of the
@@ -543,6 +556,8 @@ by the configuration handshake and can be a few hundred nanoseconds old.
 A transfer is refused with ``apb_pslverr`` high, ``apb_prdata`` 0 and no
 effect in these cases:
 
+- a read or write whose byte offset ``apb_paddr[1:0]`` is not 00, at any
+  offset (from release 1.2),
 - a write to ID or STATUS,
 - a write to GEOMETRY whose four fields sum to more than 8,
 - a read or write of any offset other than the four above.
