@@ -69,6 +69,7 @@ ci-flow: check-floorplan
 # layout from the clock tree to GDS
 include flow/backend.mk
 include flow/views.mk
+include flow/release.mk
 
 .PHONY: pin-order picture ir-maps list-spares
 

@@ -1,0 +1,29 @@
+# release 1.2 is a metal-only change of release 1.1
+# base: the release 1.1 layout, rebuilt to GDS from the release 1.1 commit's own RTL, constraints and flow,
+# so that later flow changes cannot move it, and held to the final DEF of its release run
+BASE_COMMIT := 7109eaa8a30672f4db79a8d8e5ad4dffb723a797
+BASE_DEF_SHA256 := fed5b6c25ff5c0e0e936903a8f28f9c3ee23514d072645b929d0ebd30f68db8d
+BASE_THREADS := 8
+BASE := build/base
+BASE_FLOW := $(BASE)/build/flow
+BASE_FINAL := $(BASE_FLOW)/final
+
+.PHONY: base
+
+base: $(BASE)/base.ok
+
+# the commit's files are taken from git, so a clone without history stops here
+$(BASE)/base.ok:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "base: commit $(BASE_COMMIT) is not in this clone, which needs the history of release 1.1"; exit 1; }
+	@rm -rf $(BASE) && mkdir -p $(BASE)
+	@git archive $(BASE_COMMIT) | tar -x -C $(BASE)
+	@echo "base: release 1.1 ($(BASE_COMMIT)) to GDS at $(BASE_THREADS) threads in $(BASE)"
+	@start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE) gds THREADS=$(BASE_THREADS) > $(BASE)/base.log 2>&1 || \
+		{ tail -20 $(BASE)/base.log; exit 1; }; \
+	echo "base: $$(( $$(date +%s) - start )) s"
+	@echo "$(BASE_DEF_SHA256)  $(BASE_FINAL)/dslash_tile.def" | sha256sum --quiet -c || \
+		{ echo "base: the final DEF differs from release 1.1's"; exit 1; }
+	@echo "base: final DEF equal to release 1.1's (sha256 $(BASE_DEF_SHA256))"
+	@touch $@
