@@ -4,6 +4,18 @@ include tools/equiv.mk
 FLOW := build/flow
 LOGS := $(FLOW)/logs
 HASH := $(FLOW)/hash
+
+# layout that the final stage, the views and the final checks read
+# metal is release 1.2, the metal-only change of the rebuilt release 1.1 database; flow is the all-layer
+# layout of the current RTL from synthesis on
+LAYOUT ?= metal
+ifeq ($(filter $(LAYOUT),metal flow),)
+$(error LAYOUT is metal or flow, not $(LAYOUT))
+endif
+LAYOUT_DIR := build/$(LAYOUT)
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+LAYOUT_HASH := $(LAYOUT_DIR)/hash
+LAYOUT_CHAINS := $(LAYOUT_DIR)/scan_chains.tsv
 TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 NETLIST := $(FLOW)/synth/dslash_tile.v
@@ -22,7 +34,7 @@ floorplan: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
 
 # a stage is redone when the hash of its inputs changes, not their dates
-update_hash = mkdir -p $(HASH) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+update_hash = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 $(HASH)/synth.sha: FORCE
 	@$(call update_hash,$(RTL) $(SYNTH_SCRIPT) constraints/func.sdc)
@@ -45,10 +57,10 @@ $(HASH)/pdn.sha: $(FLOW)/pins.odb FORCE
 $(HASH)/place.sha: $(FLOW)/pdn.odb FORCE
 	@$(call update_hash,$< flow/setup.tcl flow/place.tcl flow/synchronizers.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
 
-# stage runs, each with its log and run time
-run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && \
-	{ $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; } && \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
+# stage runs, each with its log and run time: $(call run_stage,COMMAND,NAME[,LOG_DIR])
+run_stage = mkdir -p $(or $(3),$(LOGS)) && start=$$(date +%s) && \
+	{ $(1) > $(or $(3),$(LOGS))/$(2).log 2>&1 || { tail -20 $(or $(3),$(LOGS))/$(2).log; exit 1; }; } && \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(LOGS))/$(2).time
 
 $(NETLIST): $(HASH)/synth.sha
 	@$(call run_stage,$(call synthesize,$(FLOW)/synth,constraints/func.sdc,$(RTL)),synth)
@@ -131,20 +143,20 @@ drc-draws: $(FINAL)/dslash_tile.gds
 final-checks: $(FINAL)/dslash_tile.gds
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(FINAL)/dslash_tile.def --flow flow || status=1; \
-	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(FINAL_NETLIST) $(SCAN_CHECK_OPTIONS) || status=1; \
-	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
-		--build $(FLOW)/scan_sim_final --simulator "$(call gate_sim,scan_tb)" || status=1; \
+	python3 scripts/check_scan.py $(LAYOUT_CHAINS) $(FINAL_NETLIST) $(SCAN_CHECK_OPTIONS) || status=1; \
+	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_CHAINS) \
+		--build $(LAYOUT_DIR)/scan_sim_final --simulator "$(call gate_sim,scan_tb)" || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	python3 scripts/check_targets.py --log $(LOGS)/final.log --def $(FINAL)/dslash_tile.def || status=1; \
+	python3 scripts/check_targets.py --log $(LAYOUT_LOGS)/final.log --def $(FINAL)/dslash_tile.def || status=1; \
 	$(MAKE) route-report || status=1; \
 	python3 scripts/spares.py $(FINAL)/dslash_tile.def > $(FINAL)/spares.txt || status=1; \
 	tail -2 $(FINAL)/spares.txt; \
-	python3 scripts/bump_sources.py $(FINAL)/dslash_tile.def $(FLOW)/bumps.toml && \
-		cmp -s $(FLOW)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
+	python3 scripts/bump_sources.py $(FINAL)/dslash_tile.def $(LAYOUT_DIR)/bumps.toml && \
+		cmp -s $(LAYOUT_DIR)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
 	exit $$status
 
-# the router's own reports by class: detailed route, ECO and the check after fill
-ROUTE_REPORTS := $(FLOW)/route_drc.rpt $(FLOW)/eco_drc.rpt $(FINAL)/route_drc.rpt
+# the router's own reports by class: detailed route (all-layer flow), ECO and the check after fill
+ROUTE_REPORTS := $(if $(filter flow,$(LAYOUT)),$(FLOW)/route_drc.rpt) $(LAYOUT_DIR)/eco_drc.rpt $(FINAL)/route_drc.rpt
 
 route-report: $(FINAL)/dslash_tile.def
 	@status=0; \

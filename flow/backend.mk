@@ -1,5 +1,5 @@
 BACKEND_INPUTS := flow/setup.tcl flow/scenes.tcl flow/synchronizers.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-FINAL := $(FLOW)/final
+FINAL := $(LAYOUT_DIR)/final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: spares cts route eco final gds
@@ -23,12 +23,12 @@ $(HASH)/route.sha: $(FLOW)/cts.odb FORCE
 $(HASH)/eco.sha: $(FLOW)/route.odb FORCE
 	@$(call update_hash,$< flow/eco.tcl $(BACKEND_INPUTS))
 
-$(HASH)/final.sha: $(FLOW)/eco.odb FORCE
+# final stage of the layout that LAYOUT names, from its ECO stage
+$(LAYOUT_HASH)/final.sha: $(LAYOUT_DIR)/eco.odb FORCE
 	@$(call update_hash,$< flow/final.tcl $(BACKEND_INPUTS))
 
-# final views
-$(FINAL)/dslash_tile.def: $(HASH)/final.sha
-	@$(call run_stage,$(call layout,flow/final.tcl),final)
+$(FINAL)/dslash_tile.def: $(LAYOUT_HASH)/final.sha
+	@$(call run_stage,FLOW_RESULTS=$(LAYOUT_DIR) $(call layout,flow/final.tcl),final,$(LAYOUT_LOGS))
 
 $(FINAL)/dslash_tile.gds: $(FINAL)/dslash_tile.def flow/gds.py
-	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py $< $@,gds)
+	@$(call run_stage,$(KLAYOUT_PYTHON) flow/gds.py $< $@,gds,$(LAYOUT_LOGS))
