@@ -8,12 +8,14 @@ BASE := build/base
 BASE_FLOW := $(BASE)/build/flow
 BASE_FINAL := $(BASE_FLOW)/final
 
-.PHONY: base
+BASE_STAMP := $(BASE)/base_$(BASE_COMMIT).ok
 
-base: $(BASE)/base.ok
+.PHONY: base metal-eco
+
+base: $(BASE_STAMP)
 
 # the commit's files are taken from git, so a clone without history stops here
-$(BASE)/base.ok:
+$(BASE_STAMP):
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
 		{ echo "base: commit $(BASE_COMMIT) is not in this clone, which needs the history of release 1.1"; exit 1; }
 	@rm -rf $(BASE) && mkdir -p $(BASE)
@@ -27,3 +29,21 @@ $(BASE)/base.ok:
 		{ echo "base: the final DEF differs from release 1.1's"; exit 1; }
 	@echo "base: final DEF equal to release 1.1's (sha256 $(BASE_DEF_SHA256))"
 	@touch $@
+
+# metal-only change
+# the stage rewires spare cells and tie cells of the base database and routes the changed nets alone; its
+# database is the ECO stage of the metal layout, which the final stage, the GDS and the views then take
+METAL := build/metal
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+metal-eco: $(METAL)/eco.odb
+
+$(METAL)/hash/eco.sha: $(BASE_STAMP) FORCE
+	@$(call update_hash,$(BASE_FINAL)/dslash_tile.odb $(BASE_FINAL)/dslash_tile.def flow/metal_eco.tcl scripts/spares.py rtl/apb_regs.sv $(BACKEND_INPUTS))
+
+$(METAL)/eco.odb: $(METAL)/hash/eco.sha scripts/wiring_diff.py
+	@$(call run_stage,ECO_BASE=$(BASE_FINAL) FLOW_RESULTS=$(METAL) $(call layout,flow/metal_eco.tcl),metal_eco,$(METAL)/logs)
+	@grep "^metal eco:" $(METAL)/logs/metal_eco.log
+	@cp $(BASE_FLOW)/scan_chains.tsv $(METAL)/scan_chains.tsv
+	@python3 scripts/wiring_diff.py $(BASE_FINAL)/dslash_tile.def $(METAL)/eco.def --lef $(TECH_LEF) \
+		--out $(METAL)/wiring_diff.txt | grep -v "^  "
