@@ -125,7 +125,7 @@ drc-draws: $(FINAL)/dslash_tile.gds
 	for seed in $(SEEDS); do \
 		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
 	done; \
-	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt \
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt --rst $(DRC_DRAWS).rst \
 		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
 final-checks: $(FINAL)/dslash_tile.gds

@@ -90,5 +90,7 @@ fail, and passes on the real design.
    * - drc draws (``scripts/drc_draws.py``)
      - a draw without its report, a truncated report, a draw whose drc check
        failed, a draw of another GDS, a cut count unlike the note, two cuts
-       in one window, a marker outside the placed windows
-     - exit 1 in each case
+       in one window, a marker outside the placed windows. The table writer
+       was given a row as one string, and a record table with a row moved
+       past its column.
+     - exit 1 in each case, and a FAIL naming the row from the table writer

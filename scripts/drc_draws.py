@@ -199,14 +199,86 @@ def read_draw(seed, folder, grid, gds_hash, gds_name):
             "stock": figures["drc_stock_markers"]}
 
 
+HEADER = ("seed", "drawn", "layout", "empty", "new", "judged", "stock", "union", "run")
+TEXT_WIDTHS = (6, 6, 7, 6, 5, 7, 7, 6)
+LITERAL_COLUMNS = {"run"}
+
+
+def check_table(rows, notes):
+    # a string given where a row of cells is expected would be taken one character a cell
+    for row in rows:
+        if not isinstance(row, (list, tuple)) or len(row) != len(HEADER) \
+                or not all(isinstance(cell, str) and cell and "\n" not in cell for cell in row):
+            raise DrawError(f"table row {row!r} is not {len(HEADER)} cells of text")
+    if not isinstance(notes, (list, tuple)) or not all(isinstance(note, str) and "\n" not in note for note in notes):
+        raise DrawError(f"table notes {notes!r} are not a list of lines")
+
+
+def text_table(title, rows, notes):
+    check_table(rows, notes)
+
+    def text_row(row):
+        return " ".join(cell.rjust(width) for cell, width in zip(row, TEXT_WIDTHS)) + "  " + row[-1]
+
+    return "\n".join([title, text_row(HEADER)] + [text_row(row) for row in rows] + list(notes)) + "\n"
+
+
+def rst_title(title, gds):
+    return f".. table:: {title.replace(gds, f'``{gds}``', 1)}"
+
+
+def rst_table(title, gds, rows, notes):
+    check_table(rows, notes)
+    marked = [list(HEADER)] + [[f"``{cell}``" if name in LITERAL_COLUMNS else cell
+                                for name, cell in zip(HEADER, row)] for row in rows]
+    widths = [max(len(row[index]) for row in marked) for index in range(len(HEADER))]
+    border = "   " + "  ".join("=" * width for width in widths)
+
+    def rst_row(row):
+        return ("   " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths))).rstrip()
+
+    lines = [".. written by scripts/drc_draws.py, do not edit", "",
+             rst_title(title, gds), "",
+             border, rst_row(marked[0]), border] + [rst_row(row) for row in marked[1:]] + [border]
+    for note in notes:
+        lines += ["", note]
+    return "\n".join(lines) + "\n"
+
+
+def check_rst(text, title, gds, rows, notes):
+    """Read the block back by its border columns, as a simple table is read, and hold it to the text report."""
+    lines = text.splitlines()
+    borders = [at for at, line in enumerate(lines) if re.fullmatch(r"   =+( +=+)*", line)]
+    if len(borders) != 3 or lines[2] != rst_title(title, gds):
+        raise DrawError("the rst block has no table of one header and its title")
+    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+    parsed = []
+    for line in lines[borders[0] + 1:borders[2]]:
+        if line == lines[borders[0]]:
+            continue
+        gaps = [line[end:following] for (_, end), (following, _) in zip(spans, spans[1:])]
+        if any(gap.strip() for gap in gaps) or len(line) > spans[-1][1]:
+            raise DrawError(f"the rst row '{line}' runs past its columns")
+        parsed.append([line[begin:end].strip() for begin, end in spans])
+    header, *body = parsed
+    body = [[cell[2:-2] if name in LITERAL_COLUMNS else cell for name, cell in zip(HEADER, row)] for row in body]
+    paragraphs = [line for line in lines[borders[2] + 1:] if line]
+    if header != list(HEADER) or body != [list(row) for row in rows] or paragraphs != list(notes):
+        raise DrawError("the rst table reads back unlike the text report")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("draws", nargs="+", metavar="SEED=FOLDER", help="a seed and the --out folder of its drc run")
     parser.add_argument("--gds", required=True, help="the GDS that every draw judged")
     parser.add_argument("--out", required=True, help="table to write; the windows go beside it as .tsv")
+    parser.add_argument("--rst", help="the same table as a reStructuredText block for a run record")
     args = parser.parse_args()
 
-    for stale in (pathlib.Path(args.out), pathlib.Path(args.out).with_suffix(".tsv")):
+    outputs = [pathlib.Path(args.out), pathlib.Path(args.out).with_suffix(".tsv")]
+    if args.rst:
+        outputs.append(pathlib.Path(args.rst))
+    for stale in outputs:
         stale.unlink(missing_ok=True)
 
     draws = []
@@ -224,29 +296,37 @@ def main():
         gds_name = pathlib.Path(args.gds).name
         for seed, folder in pairs:
             draws.append(read_draw(seed, folder, grid, gds_hash, gds_name))
+
+        # table
+        title = (f"drc draws on {args.gds} (sha256 {gds_hash[:16]}), {grid.total} windows of "
+                 f"{grid.step_x:.3f} x {grid.step_y:.3f} um, {len(grid.occupied)} of them holding layout")
+        covered = set()
+        rows = []
+        for draw in draws:
+            new = set(draw["windows"]) - covered
+            covered |= new
+            rows.append([str(value) for value in (draw["seed"], len(draw["windows"]) + draw["empty"],
+                                                  len(draw["windows"]), draw["empty"], len(new), draw["judged"],
+                                                  draw["stock"], len(covered), draw["folder"])])
+        share = 100.0 * len(covered) / len(grid.occupied)
+        notes = [f"union: {len(covered)} of the {len(grid.occupied)} windows that hold layout ({share:.1f}%), "
+                 f"{grid.total} windows on the die, over {len(draws)} draws with "
+                 f"{sum(draw['judged'] for draw in draws)} judged markers"]
+        if any(draw["empty"] for draw in draws):
+            notes.append(f"{sum(draw['empty'] for draw in draws)} windows drawn in all hold nothing of the layout, "
+                         f"as in the notch, and are cut as their nearest tap alone")
+        report = text_table(title, rows, notes)
+        if args.rst:
+            block = rst_table(title, args.gds, rows, notes)
+            check_rst(block, title, args.gds, rows, notes)
     except DrawError as error:
         sys.exit(f"drc_draws: FAIL {error}")
 
-    # table
-    covered = set()
-    lines = [f"drc draws on {args.gds} (sha256 {gds_hash[:16]}), {grid.total} windows of "
-             f"{grid.step_x:.3f} x {grid.step_y:.3f} um, {len(grid.occupied)} of them holding layout",
-             f"{'seed':>6} {'drawn':>6} {'layout':>7} {'empty':>6} {'new':>5} {'judged':>7} {'stock':>7} {'union':>6}  run"]
-    for draw in draws:
-        new = set(draw["windows"]) - covered
-        covered |= new
-        lines.append(f"{draw['seed']:>6} {len(draw['windows']) + draw['empty']:>6} {len(draw['windows']):>7} "
-                     f"{draw['empty']:>6} {len(new):>5} {draw['judged']:>7} {draw['stock']:>7} {len(covered):>6}  "
-                     f"{draw['folder']}")
-    share = 100.0 * len(covered) / len(grid.occupied)
-    lines.append(f"union: {len(covered)} of the {len(grid.occupied)} windows that hold layout ({share:.1f}%), "
-                 f"{grid.total} windows on the die, over {len(draws)} draws with "
-                 f"{sum(draw['judged'] for draw in draws)} judged markers")
-    if any(draw["empty"] for draw in draws):
-        lines.append(f"{sum(draw['empty'] for draw in draws)} windows drawn in all hold nothing of the layout, "
-                     f"as in the notch, and are cut as their nearest tap alone")
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    pathlib.Path(args.out).write_text(report)
+    if args.rst:
+        pathlib.Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
+        pathlib.Path(args.rst).write_text(block)
 
     # windows of each draw
     rows = ["seed\tcolumn\tline\tx0_um\ty0_um\tx1_um\ty1_um"]
@@ -256,7 +336,7 @@ def main():
             rows.append(f"{draw['seed']}\t{column}\t{line}\t{box.left:.3f}\t{box.bottom:.3f}\t{box.right:.3f}\t{box.top:.3f}")
     pathlib.Path(args.out).with_suffix(".tsv").write_text("\n".join(rows) + "\n")
 
-    print("\n".join(lines))
+    print(report, end="")
 
 
 if __name__ == "__main__":
