@@ -233,21 +233,30 @@ The drc check judges 124 of the die's 616 windows a run, drawn by a seed.
 output folder, and ``scripts/drc_draws.py`` places each draw's cut windows on
 the die's grid and counts the windows that the draws cover together. Windows
 that hold no layout (72, all in the notch) are cut as a lone tap cell, cannot
-be placed, and are counted apart. Run N, on its final GDS, with seed 0 the
-draw of its own sign-off run and seeds 1 to 6 run two at a time beside other
-runs, at two cores each (about 37 minutes a draw)::
+be placed, and are counted apart. Run N drew seed 0 in its own sign-off run
+and seeds 1 to 6 two at a time beside other runs, at two cores each (about 37
+minutes a draw). The table below is written by ``scripts/drc_draws.py --rst``
+from those seven draws and run N's final GDS (sha256 ``259c9d2eba41835f``).
 
-    d    r    c         d    r    a    w    s         o    n         b    u    i    l    d    /    f    l    o    w    /    f    i    n    a    l    /    d    s    l    a    s    h    _    t    i    l    e    .    g    d    s         (    s    h    a    2    5    6         2    5    9    c    9    d    2    e    b    a    4    1    8    3    5    f    )    ,         6    1    6         w    i    n    d    o    w    s         o    f         9    .    7    8    2         x         9    .    6    2    2         u    m    ,         5    4    4         o    f         t    h    e    m         h    o    l    d    i    n    g         l    a    y    o    u    t    
-              s    e    e    d              d    r    a    w    n              l    a    y    o    u    t              e    m    p    t    y                   n    e    w              j    u    d    g    e    d                   s    t    o    c    k              u    n    i    o    n              r    u    n    
-                             0                        1    2    4                             1    2    0                                  4                   1    2    0                                       0                   9    1    9    2    0                        1    2    0              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    s    l    a    s    h    _    t    i    l    e    
-                             1                        1    2    4                             1    2    0                                  4                        5    4                                       0                   9    0    5    3    4                        1    7    4              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    1    
-                             2                        1    2    4                             1    2    4                                  0                        3    3                                       0                   9    0    5    3    4                        2    0    7              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    2    
-                             3                        1    2    4                             1    2    1                                  3                        2    2                                       0                   9    1    3    9    3                        2    2    9              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    3    
-                             4                        1    2    4                             1    2    3                                  1                        1    6                                       0                   9    3    8    1    4                        2    4    5              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    4    
-                             5                        1    2    4                             1    1    8                                  6                        1    8                                       0                   8    9    0    4    6                        2    6    3              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    5    
-                             6                        1    2    4                             1    2    2                                  2                        1    6                                       0                   9    2    7    2    0                        2    7    9              b    u    i    l    d    /    s    i    g    n    o    f    f    /    d    r    c    _    s    e    e    d    _    6    
-    u    n    i    o    n    :         2    7    9         o    f         t    h    e         5    4    4         w    i    n    d    o    w    s         t    h    a    t         h    o    l    d         l    a    y    o    u    t         (    5    1    .    3    %    )    ,         6    1    6         w    i    n    d    o    w    s         o    n         t    h    e         d    i    e    ,         o    v    e    r         7         d    r    a    w    s         w    i    t    h         0         j    u    d    g    e    d         m    a    r    k    e    r    s    
-    2    0         w    i    n    d    o    w    s         d    r    a    w    n         i    n         a    l    l         h    o    l    d         n    o    t    h    i    n    g         o    f         t    h    e         l    a    y    o    u    t    ,         a    s         i    n         t    h    e         n    o    t    c    h    ,         a    n    d         a    r    e         c    u    t         a    s         t    h    e    i    r         n    e    a    r    e    s    t         t    a    p         a    l    o    n    e    
+.. written by scripts/drc_draws.py, do not edit
+
+.. table:: drc draws on ``build/flow/final/dslash_tile.gds`` (sha256 259c9d2eba41835f), 616 windows of 9.782 x 9.622 um, 544 of them holding layout
+
+   ====  =====  ======  =====  ===  ======  =====  =====  =============================
+   seed  drawn  layout  empty  new  judged  stock  union  run
+   ====  =====  ======  =====  ===  ======  =====  =====  =============================
+   0     124    120     4      120  0       91920  120    ``build/signoff/dslash_tile``
+   1     124    120     4      54   0       90534  174    ``build/signoff/drc_seed_1``
+   2     124    124     0      33   0       90534  207    ``build/signoff/drc_seed_2``
+   3     124    121     3      22   0       91393  229    ``build/signoff/drc_seed_3``
+   4     124    123     1      16   0       93814  245    ``build/signoff/drc_seed_4``
+   5     124    118     6      18   0       89046  263    ``build/signoff/drc_seed_5``
+   6     124    122     2      16   0       92720  279    ``build/signoff/drc_seed_6``
+   ====  =====  ======  =====  ===  ======  =====  =====  =============================
+
+union: 279 of the 544 windows that hold layout (51.3%), 616 windows on the die, over 7 draws with 0 judged markers
+
+20 windows drawn in all hold nothing of the layout, as in the notch, and are cut as their nearest tap alone
 
 No draw judged a marker beyond the stock block's. Seven draws covered 279 of
 the 544 windows that hold layout (51.3%). The check favors windows with many
