@@ -301,8 +301,7 @@ tables span the slews at the pins, and the output tables span loads up to
    * - Functional inputs
      - ``shift``
      - No arcs, because scan_en holds every scan flop on its scan input
-   * - ``scan_out``, ``res_data[127:104]``, ``apb_paddr[1:0]``,
-       ``apb_pwdata[31:16]``
+   * - ``scan_out``, ``res_data[127:104]``, ``apb_pwdata[31:16]``
      - ``func`` (the unread inputs in every mode)
      - No arcs, because the outputs are constant and the inputs are not read
 

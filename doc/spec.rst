@@ -624,6 +624,58 @@ same listing, which fails on a layout without spares, a group unlike the
 table, a group spread over more than 5 um and a register more than 30 um from
 every group.
 
+Metal-only change of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 refuses every APB transfer that is not word-aligned and reads
+version 0x03 (Tile interface, section APB registers). It is made in the
+metal layers of the release 1.1 layout. ``make base`` rebuilds that layout
+from the release 1.1 commit's own RTL, constraints and flow, so that later
+flow changes cannot move it, and holds its final DEF to the release run's
+sha256. The APB register block is the only RTL that changes, and synthesis of
+the 1.2 RTL gives the netlist that the changed layout is proved equal to.
+
+In the 1.1 netlist the four register selects share one decode term, high
+when ``apb_paddr[11:4]`` is all low, which an inverter drives into the seven
+gates of the read data, the error response and the two write enables. The
+change gates that term with the byte offset, so a misaligned transfer selects
+no register and is refused like an undecoded offset. Four spare cells of one
+group serve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_49_buf0``, ``spare_49_buf1``
+     - ``BUFx2``
+     - Input buffers of ``apb_paddr[0]`` and ``apb_paddr[1]``
+   * - ``spare_49_nor1``
+     - ``NOR2x1``
+     - Byte offset 00, from the two buffers
+   * - ``spare_49_mux_ao22``
+     - ``AO22x1``
+     - The decode term AND the byte offset, driving the seven gates. The
+       spare mix has no AND2, so each AND of the cell takes the same two nets
+
+Version bit 0 moves from its low tie cell to its high tie cell, and the
+other seven bits keep theirs.
+
+The stage ``flow/metal_eco.tcl`` finds the decode term by its fan-in (the
+eight ports alone), by its loads (which also read other signals) and by its
+value with the ports low, and stops if it finds anything else. It takes each
+spare from the spare finder: the AND nearest to the term's driver, the NOR2
+nearest to the AND, and each buffer nearest to its port pin. It lifts
+dont_touch from the cells and nets that it connects, sets it again, and
+routes the changed nets alone with the routing settings of the 1.1 route,
+leaving fill in place. It stops if a cell has been added, moved or resized.
+The new paths start at ``apb_paddr[1:0]``, whose input delay runs from 0 ns,
+and join the 1.1 paths of the decode term after two cells, so they pass the
+same hold cells that those paths have. A later fix that cannot be made with
+the spares within reach is redesigned, not the base.
+
 Power grid and IR drop
 ----------------------
 
