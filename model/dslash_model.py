@@ -20,7 +20,7 @@ SUM_WIDTH = 48
 HOPS = (1, 3, -1, -3)
 
 ID_OFFSET = 0x000
-VERSION = 0x02
+VERSION = 0x03
 GEOMETRY_OFFSET = 0x004
 LINK_SCALE_OFFSET = 0x008
 STATUS_OFFSET = 0x00C
@@ -260,7 +260,9 @@ class DslashTile:
     # apb
 
     def apb_write(self, addr, data):
-        offset = addr & 0xFFC
+        if addr & 0x3:
+            return True
+        offset = addr & 0xFFF
         if offset == GEOMETRY_OFFSET:
             if sum(decode_geometry(data)) > 8:
                 return True
@@ -272,7 +274,9 @@ class DslashTile:
         return True
 
     def apb_read(self, addr):
-        offset = addr & 0xFFC
+        if addr & 0x3:
+            return 0, True
+        offset = addr & 0xFFF
         if offset == ID_OFFSET:
             return 0x44530000 | (VERSION << 8) | self.lanes, False
         if offset == GEOMETRY_OFFSET:

@@ -264,6 +264,57 @@ def test_configuration_applies_at_sweep():
     assert model.decode_scales(tile.active_link_scale) == (2, -5)
 
 
+REGISTER_WORDS = [model.ID_OFFSET, model.GEOMETRY_OFFSET, model.LINK_SCALE_OFFSET, model.STATUS_OFFSET, 0x010, 0xFFC]
+
+
+def test_id_reads_version_and_lanes():
+    for lanes in (3, 4, 6):
+        assert model.DslashTile(lanes).apb_read(model.ID_OFFSET) == (0x4453_0300 | lanes, False)
+
+
+def programmed_tile():
+    tile = model.DslashTile()
+    assert not tile.apb_write(model.GEOMETRY_OFFSET, 0x1223)
+    assert not tile.apb_write(model.LINK_SCALE_OFFSET, 0xFD02)
+    tile.fill(model.SITE, 0, 0)
+    tile.fill(model.SWEEP, 0, 0)
+    return tile
+
+
+def register_state(tile):
+    return (tile.geometry, tile.link_scale, tile.active_geometry, tile.active_link_scale, tile.bad_beat,
+            [tile.apb_read(word) for word in REGISTER_WORDS])
+
+
+@pytest.mark.parametrize("byte", [1, 2, 3])
+@pytest.mark.parametrize("word", REGISTER_WORDS)
+def test_misaligned_transfer_is_refused(word, byte):
+    tile = programmed_tile()
+    before = register_state(tile)
+
+    assert tile.apb_read(word + byte) == (0, True)
+    for data in (0x0000_1111, 0xFFFF_0008, 0x1234_0000):
+        assert tile.apb_write(word + byte, data)
+    assert register_state(tile) == before
+
+    # a SWEEP after the refused writes loads the registers as they were
+    tile.fill(model.SWEEP, 0, 0)
+    assert (tile.active_geometry, tile.active_link_scale) == (0x1223, 0xFD02)
+
+    # the next aligned transfers are answered normally
+    assert tile.apb_read(model.GEOMETRY_OFFSET) == (0x1223, False)
+    assert not tile.apb_write(model.LINK_SCALE_OFFSET, 0x0101)
+    assert tile.apb_read(model.LINK_SCALE_OFFSET) == (0x0101, False)
+
+
+def test_byte_write_into_geometry_is_refused():
+    # release 1.1 loaded GEOMETRY with this write
+    tile = model.DslashTile()
+    assert tile.apb_write(0x005, 0x1111)
+    assert tile.apb_read(model.GEOMETRY_OFFSET) == (model.GEOMETRY_RESET, False)
+    assert tile.apb_read(0x009) == (0, True)
+
+
 def test_reference_is_per_site():
     # a neighbor with exponent 45 sets ref only for sites that read it while it holds 45
     vectors = [((1, 0, 0, 0, 0, 0), 0)] * 16
