@@ -16,7 +16,7 @@ module dslash_tile_tb;
   localparam int MAX_ERRORS = 20;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
-  localparam logic [23:0] ID_UPPER = 24'h4453_02;
+  localparam logic [23:0] ID_UPPER = 24'h4453_03;
   localparam logic [11:0] ADDR_GEOMETRY = 12'h004;
   localparam logic [11:0] ADDR_LINK_SCALE = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
@@ -251,6 +251,7 @@ module dslash_tile_tb;
     bit shadow_settled = 1'b1;
     longint shadow_ready_pclk = 0;
     bit copy_confirmed = 1'b1;
+    longint config_write_pclk = -1;
     bit awaiting_fresh_copy = 1'b0;
 
     // monitor records
@@ -449,6 +450,7 @@ module dslash_tile_tb;
       geometry_register = GEOMETRY_DEFAULT;
       scales_register = SCALES_DEFAULT;
       copy_confirmed = 1'b1;
+      config_write_pclk = -1;
       shadow_settled = 1'b0;
       shadow_ready_pclk = pclk_cycle + SHADOW_AFTER_RESET_PCLK;
       status_blind_until = clk_cycle + STATUS_SETTLE_CYCLES;
@@ -766,6 +768,8 @@ module dslash_tile_tb;
     // apb driver
 
     function bit apb_refused(bit write, logic [11:0] addr, logic [31:0] wdata);
+      if (addr[1:0] != 2'b00)
+        return 1'b1;
       case (addr[11:2])
         10'd0: return write;
         10'd1: return write && !geometry_valid(wdata[15:0]);
@@ -805,11 +809,13 @@ module dslash_tile_tb;
         fail($sformatf("APB access to %h took %0d wait states outside reset", addr, waited));
     endtask
 
-    function void check_status(logic [31:0] status);
+    function void check_status(logic [31:0] status, bit after_write);
         if (status[15:3] !== '0)
           fail($sformatf("STATUS %h has reserved bits set", status));
         if (copy_confirmed && status[2] !== 1'b0)
           fail("STATUS.copy_pending is set with no configuration write pending");
+        if (after_write && status[2] !== 1'b1)
+          fail("STATUS.copy_pending is not set in the transfer after a configuration write");
         if (!copy_confirmed && status[2] === 1'b0) begin
           copy_confirmed = 1'b1;
           shadow_geometry = geometry_register;
@@ -832,7 +838,9 @@ module dslash_tile_tb;
                               output logic [31:0] rdata);
       logic error;
       bit refused;
+      bit after_write;
       refused = apb_refused(write, addr, wdata);
+      after_write = pclk_cycle == config_write_pclk;
       apb_transfer(write, addr, wdata, rdata, error);
       if (error !== refused)
         fail($sformatf("APB %s of %h gave pslverr %b, expected %b", write ? "write" : "read", addr, error, refused));
@@ -842,6 +850,7 @@ module dslash_tile_tb;
         return;
       end
       if (write) begin
+        config_write_pclk = pclk_cycle;
         if (addr[11:2] == 10'd1)
           geometry_register = wdata[15:0];
         else
@@ -864,7 +873,7 @@ module dslash_tile_tb;
           if (rdata !== {16'h0000, scales_register})
             fail($sformatf("LINK_SCALE reads %h, expected %h", rdata, scales_register));
         end
-        default: check_status(rdata);
+        default: check_status(rdata, after_write);
       endcase
     endtask
 
@@ -895,6 +904,47 @@ module dslash_tile_tb;
       if (status[2] !== 1'b1)
         fail("STATUS.copy_pending is not set right after a configuration write");
       wait_copy_landed();
+    endtask
+
+    function logic [15:0] random_geometry();
+      logic [15:0] geometry;
+      int left;
+      int extent;
+      left = $urandom_range(0, 8);
+      for (int mu = 0; mu < 4; mu++) begin
+        extent = mu == 3 ? left : int'($urandom_range(0, left));
+        geometry[4*mu +: 4] = 4'(extent);
+        left -= extent;
+      end
+      return geometry;
+    endfunction
+
+    // a value that either register would take and that neither holds
+    function logic [15:0] fresh_value();
+      logic [15:0] value;
+      do
+        value = random_geometry();
+      while (value == geometry_register || value == scales_register);
+      return value;
+    endfunction
+
+    // one access of random traffic, a quarter of them misaligned at a register
+    task random_apb_access();
+      logic [11:0] addr;
+      logic [31:0] wdata;
+      logic [31:0] rdata;
+      int pick;
+      pick = $urandom_range(0, 99);
+      if (pick < 60)
+        addr = {8'h00, 2'($urandom), 2'b00};
+      else if (pick < 85)
+        addr = {8'h00, 2'($urandom), 2'($urandom_range(1, 3))};
+      else
+        addr = 12'($urandom_range(16, 4095));
+      wdata = {16'($urandom), random_geometry()};
+      if ($urandom_range(0, 3) == 0)
+        wdata[15:0] = 16'($urandom);
+      apb_access($urandom_range(0, 2) == 0, addr, wdata, rdata);
     endtask
 
     task read_id(bit print_figure);
@@ -1312,8 +1362,55 @@ module dslash_tile_tb;
 
     // register map and status
 
+    // each misaligned access is followed at once by an aligned one, then the
+    // registers and copy_pending are read back
+    task misaligned_round();
+      logic [11:0] words[5] = '{ADDR_ID, ADDR_GEOMETRY, ADDR_LINK_SCALE, ADDR_STATUS, 12'h010};
+      logic [11:0] writable;
+      logic [31:0] rdata;
+      for (int w = 0; w < 5; w++)
+        for (int b = 1; b < 4; b++)
+          for (int write = 0; write < 2; write++) begin
+            apb_access(1'(write), words[w] + 12'(b), {16'($urandom), fresh_value()}, rdata);
+            writable = w == 1 ? ADDR_GEOMETRY : ADDR_LINK_SCALE;
+            if (b == 2)
+              apb_write(writable, {16'($urandom), fresh_value()});
+            else
+              apb_read(w == 4 ? ADDR_ID : words[w], rdata);
+            apb_read(ADDR_GEOMETRY, rdata);
+            apb_read(ADDR_LINK_SCALE, rdata);
+            wait_copy_landed();
+          end
+    endtask
+
+    // a refused write 0 to 9 pclk cycles after an accepted one meets each step
+    // of the copy that the accepted write started, and the SWEEP and site after
+    // them show which value the copy carried
+    task copy_with_refused_write();
+      logic [11:0] target;
+      logic [31:0] rdata;
+      longint written;
+      for (int delay = 0; delay < 10; delay++) begin
+        target = delay % 2 == 0 ? ADDR_GEOMETRY : ADDR_LINK_SCALE;
+        apb_write(target, {16'($urandom), fresh_value()});
+        written = pclk_cycle;
+        wait_pclk(delay);
+        apb_write(target + 12'($urandom_range(1, 3)), {16'($urandom), fresh_value()});
+        while (pclk_cycle < written + SHADOW_AFTER_WRITE_PCLK)
+          @(posedge pclk);
+        send_sweep();
+        send_random_link_set();
+        send_site(random_site());
+        fill_idle();
+        wait_drained(20000);
+        wait_copy_landed();
+        apb_read(target, rdata);
+      end
+    endtask
+
     task run_apb();
       logic [31:0] rdata;
+      logic error;
       logic [11:0] unmapped[8] = '{12'h010, 12'h013, 12'h014, 12'h0FC, 12'h100, 12'h400, 12'h7F8, 12'hFFC};
       logic [15:0] geometries[5] = '{16'h0008, 16'h8000, 16'h0000, 16'h1232, 16'h2222};
       logic [15:0] refused[4] = '{16'h1233, 16'h000F, 16'h9000, 16'h4444};
@@ -1327,10 +1424,20 @@ module dslash_tile_tb;
       apb_read(ADDR_STATUS, rdata);
       if (rdata !== 32'h0000_0001)
         fail($sformatf("STATUS reads %h after reset, expected 00000001", rdata));
-      for (int b = 1; b < 4; b++) begin
-        apb_read(ADDR_GEOMETRY + 12'(b), rdata);
-        apb_read(ADDR_ID + 12'(b), rdata);
-      end
+
+      // release 1.1 loaded GEOMETRY with this byte write and did not refuse it
+      apb_transfer(1'b1, 12'h005, 32'h0000_1111, rdata, error);
+      if (error !== 1'b1)
+        fail("the write of 00001111 to offset 005 was not refused");
+      apb_transfer(1'b0, ADDR_GEOMETRY, 32'($urandom), rdata, error);
+      if (error !== 1'b0 || rdata !== {16'h0000, GEOMETRY_DEFAULT})
+        fail($sformatf("GEOMETRY reads %h with pslverr %b after the refused write to 005, expected %h",
+                       rdata, error, GEOMETRY_DEFAULT));
+
+      // misaligned accesses
+      apb_write(ADDR_LINK_SCALE, 32'h0000_03FD);
+      wait_copy_landed();
+      misaligned_round();
 
       // refused accesses
       apb_write(ADDR_ID, 32'($urandom));
@@ -1347,7 +1454,7 @@ module dslash_tile_tb;
 
       // accepted writes and the copy handshake
       foreach (geometries[i]) begin
-        apb_write(ADDR_GEOMETRY + 12'(i % 4), {16'($urandom), geometries[i]});
+        apb_write(ADDR_GEOMETRY, {16'($urandom), geometries[i]});
         apb_read(ADDR_STATUS, rdata);
         if (rdata[2] !== 1'b1)
           fail("STATUS.copy_pending is not set right after a GEOMETRY write");
@@ -1360,7 +1467,7 @@ module dslash_tile_tb;
       if (rdata[2] !== 1'b1)
         fail("STATUS.copy_pending is not set right after a LINK_SCALE write");
       wait_copy_landed();
-      apb_read(ADDR_LINK_SCALE + 12'd3, rdata);
+      apb_read(ADDR_LINK_SCALE, rdata);
 
       // bad beats, each cleared by rst_n
       send_site(random_site());
@@ -1384,12 +1491,14 @@ module dslash_tile_tb;
       configure(GEOMETRY_DEFAULT, random_scales(-2, 2));
       send_sweep();
       load_window(-8, 8);
+      copy_with_refused_write();
       res_ready_percent = 0;
       fork
         site_stream(0, 6);
         begin
           for (int n = 0; n < 150; n++) begin
             apb_read(ADDR_STATUS, rdata);
+            random_apb_access();
             if (n == 60)
               res_ready_percent = 100;
             if (n % 20 == 10) begin
@@ -1469,7 +1578,7 @@ module dslash_tile_tb;
       configure(16'h1223, random_scales(-3, 3));
       send_sweep();
       load_window(-10, 10);
-      for (int round = 0; round < 2; round++) begin
+      for (int round = 0; round < 3; round++) begin
         results_before = board.results_checked;
         fork
           site_stream(0, 5);
@@ -1477,7 +1586,7 @@ module dslash_tile_tb;
             for (int n = 0; n < 8; n++)
               apb_read(ADDR_STATUS, rdata);
             while (board.results_checked < results_before + 20)
-              apb_read(ADDR_GEOMETRY, rdata);
+              random_apb_access();
             if (round == 0) begin
               // an access that begins in the reset is held until pready
               fork
@@ -1487,8 +1596,13 @@ module dslash_tile_tb;
                   apb_read(ADDR_GEOMETRY, rdata);
                 end
               join
+            end else if (round == 1) begin
+              pulse_presetn(4);
+              apb_read(ADDR_LINK_SCALE, rdata);
             end else begin
               pulse_presetn(4);
+              apb_write(ADDR_GEOMETRY + 12'($urandom_range(1, 3)), 32'h0000_1111);
+              apb_read(ADDR_GEOMETRY, rdata);
               apb_read(ADDR_LINK_SCALE, rdata);
             end
             for (int n = 0; n < 30; n++)
@@ -1527,6 +1641,10 @@ module dslash_tile_tb;
           if (order == 0)
             wait_clk(1);
           pulse_presetn(4);
+          if (order == 2) begin
+            apb_write(ADDR_LINK_SCALE + 12'($urandom_range(1, 3)), 32'h0000_0101);
+            apb_read(ADDR_LINK_SCALE, rdata);
+          end
           apb_read(ADDR_GEOMETRY, rdata);
         end
       join
