@@ -66,6 +66,14 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned and 16 bits wide, so the byte offset and the upper write data are ignored by definition"
 
+[[fault]]
+patch = "tests/faults/byte_offset_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misaligned_write_taken.patch"
+fails = "bench"
+
 # committed hand-off views, refreshed from the ones just built by make update-views
 [[rebuilt]]
 committed = "views/dslash_tile.lef"
