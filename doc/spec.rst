@@ -850,21 +850,33 @@ the RTL, and its scoreboard is checked against the model on committed cases.
      - Geometry and exponent extremes, rounding carry, exponent saturation and
        underflow, -32,768 imaginary parts on every backward link
    * - apb
-     - APB accesses across the crossing, refused accesses
+     - APB accesses across the crossing, refused accesses, misaligned
+       accesses at byte offsets 1 to 3 of every register and of an undecoded
+       word, refused writes in each cycle of a configuration copy, and random
+       traffic with misaligned accesses among it
    * - reset_clk, reset_pclk
      - Each reset alone in mid-traffic at its minimum length, and an access
-       in the first cycle after it
+       in the first cycle after it. After ``presetn`` one such access is a
+       misaligned write.
    * - reset_both
      - Both resets from a random state, in each cycle of a transfer between
-       the clocks
+       the clocks, with a misaligned write after some of the ``presetn``
+       pulses
    * - shift
      - Random scan patterns for shift power
 
-In the sign-off run of commit ``6485458`` (``--only
-design,bench,coverage,mutants``) the runs together reach 99.3% of the RTL's
-lines and 99.3% of its branches. Of the mutants that the sign-off command draws, 29 of 30 over all modules and
-19 of 20 in control logic are caught. The two survivors change behaviour only
+In the sign-off run of commit ``056bf92`` (``--only
+lock,design,bench,coverage,mutants``) the runs together reach 99.3% of the
+RTL's lines (740 of 745) and 99.2% of its branches (264 of 266). Of the
+mutants that the sign-off command draws, 29 of 30 over all modules and 19 of
+20 in control logic are caught. The two survivors change behaviour only
 under an ``rst_n`` pulse of one cycle, which the Tile interface forbids (its
 minimum is four): a stuck reset term of ``res_valid`` in the output stage, and
 a link buffer bound by a SITE in the first cycle of reset. Neither is
 reachable with legal stimulus, so no test covers them.
+
+The faults check of the sign-off command plants two errors in the way the APB
+registers treat the byte offset. In one only ``apb_paddr[0]`` is checked, so
+offset 2 is accepted. In the other a refused misaligned write still loads
+GEOMETRY or LINK_SCALE. In the run of commit ``056bf92`` (``--only faults``)
+the apb run catches both.
