@@ -109,9 +109,11 @@ FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off: the views first, because the rebuilt check holds the committed ones to them
+# sign-off of release 1.2: the release 1.1 base, the metal-only change and its GDS, then the views first,
+# because the rebuilt check holds the committed ones to them
 # then each configuration whole, one at a time, and the project's own checks of the final layout
 signoff: $(FINAL)/dslash_tile.gds
+	@test "$(LAYOUT)" = metal || { echo "signoff: the configurations judge the metal layout, not LAYOUT=$(LAYOUT)"; exit 1; }
 	@status=0; \
 	$(MAKE) views || status=1; \
 	for name in $(SIGNOFF_RUNS); do \
@@ -142,6 +144,7 @@ drc-draws: $(FINAL)/dslash_tile.gds
 
 final-checks: $(FINAL)/dslash_tile.gds
 	@status=0; \
+	$(if $(filter metal,$(LAYOUT)),$(MAKE) eco-rtl || status=1;) \
 	python3 scripts/check_floorplan.py --def $(FINAL)/dslash_tile.def --flow flow || status=1; \
 	python3 scripts/check_scan.py $(LAYOUT_CHAINS) $(FINAL_NETLIST) $(SCAN_CHECK_OPTIONS) || status=1; \
 	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_CHAINS) \

@@ -10,7 +10,7 @@ BASE_FINAL := $(BASE_FLOW)/final
 
 BASE_STAMP := $(BASE)/base_$(BASE_COMMIT).ok
 
-.PHONY: base metal-eco
+.PHONY: base metal-eco eco-rtl
 
 base: $(BASE_STAMP)
 
@@ -47,3 +47,13 @@ $(METAL)/eco.odb: $(METAL)/hash/eco.sha scripts/wiring_diff.py
 	@cp $(BASE_FLOW)/scan_chains.tsv $(METAL)/scan_chains.tsv
 	@python3 scripts/wiring_diff.py $(BASE_FINAL)/dslash_tile.def $(METAL)/eco.def --lef $(TECH_LEF) \
 		--out $(METAL)/wiring_diff.txt | grep -v "^  "
+
+# the release 1.2 RTL is release 1.1's with the patch in eco/, so the patch applied to a copy of the base's RTL
+# must give rtl/ as it stands
+ECO_RTL_PATCH ?= eco/apb_byte_offset.patch
+
+eco-rtl: $(BASE_STAMP)
+	@rm -rf $(METAL)/eco_rtl && mkdir -p $(METAL)/eco_rtl && cp -r $(BASE)/rtl $(METAL)/eco_rtl/rtl
+	@patch -s -d $(METAL)/eco_rtl -p1 < $(ECO_RTL_PATCH) || { echo "eco-rtl: $(ECO_RTL_PATCH) does not apply to release 1.1's RTL"; exit 1; }
+	@diff -r $(METAL)/eco_rtl/rtl rtl || { echo "eco-rtl: rtl/ is not release 1.1's RTL with $(ECO_RTL_PATCH)"; exit 1; }
+	@echo "eco-rtl: rtl/ is release 1.1's RTL with $(ECO_RTL_PATCH)"
