@@ -125,7 +125,9 @@ signoff: $(FINAL)/dslash_tile.gds
 	exit $$status
 
 # drc draws for the release
-# a drc run checks a fifth of the die's windows, so the release takes several seeds side by side, THREADS cores each, and counts the windows they cover together
+# a drc run checks a fifth of the die's windows, so the release takes several seeds side by side, THREADS cores each, and counts
+# the windows they cover together, with the draw of the last sign-off run as seed 0 and, on the metal layout, the windows that
+# the changed wiring crosses
 SEEDS ?= 1 2 3 4 5
 DRC_DRAWS := build/signoff/drc_draws
 
@@ -140,6 +142,8 @@ drc-draws: $(FINAL)/dslash_tile.gds
 		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
 	done; \
 	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt --rst $(DRC_DRAWS).rst \
+		$(if $(filter metal,$(LAYOUT)),--focus $(LAYOUT_DIR)/changed_wiring.txt) \
+		$(if $(wildcard build/signoff/dslash_tile/report.json),0=build/signoff/dslash_tile) \
 		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
 final-checks: $(FINAL)/dslash_tile.gds

@@ -46,7 +46,7 @@ $(METAL)/eco.odb: $(METAL)/hash/eco.sha scripts/wiring_diff.py
 	@grep "^metal eco:" $(METAL)/logs/metal_eco.log
 	@cp $(BASE_FLOW)/scan_chains.tsv $(METAL)/scan_chains.tsv
 	@python3 scripts/wiring_diff.py $(BASE_FINAL)/dslash_tile.def $(METAL)/eco.def --lef $(TECH_LEF) \
-		--out $(METAL)/wiring_diff.txt | grep -v "^  "
+		--out $(METAL)/wiring_diff.txt --boxes $(METAL)/changed_wiring.txt | grep -v "^  "
 
 # the release 1.2 RTL is release 1.1's with the patch in eco/, so the patch applied to a copy of the base's RTL
 # must give rtl/ as it stands

@@ -199,6 +199,36 @@ def read_draw(seed, folder, grid, gds_hash, gds_name):
             "stock": figures["drc_stock_markers"]}
 
 
+def focus_notes(path, grid, draws):
+    """The windows that the boxes touch, and which of them the draws judged."""
+    try:
+        text = pathlib.Path(path).read_text()
+    except OSError as error:
+        raise DrawError(f"{path} is unreadable ({error})")
+    touched = set()
+    boxes = 0
+    for line in text.splitlines():
+        if not line.strip():
+            continue
+        fields = line.split()
+        try:
+            x0, y0, x1, y1 = (float(value) for value in fields[1:])
+        except ValueError:
+            raise DrawError(f"{path}: '{line}' is not a label and four coordinates")
+        boxes += 1
+        for column in range(grid.columns):
+            for row in range(grid.lines):
+                window = grid.window(column, row)
+                if window.left <= x1 and window.right >= x0 and window.bottom <= y1 and window.top >= y0:
+                    touched.add((column, row))
+    if not boxes:
+        raise DrawError(f"{path} holds no box")
+    judged = {square for draw in draws for square in draw["windows"]} & touched
+    names = lambda squares: ", ".join(f"{column}/{row}" for column, row in sorted(squares)) or "none"
+    return [f"focus: {boxes} boxes of {path} touch {len(touched)} windows (column/line {names(touched)}), "
+            f"{len(judged)} of them judged ({names(judged)})"]
+
+
 HEADER = ("seed", "drawn", "layout", "empty", "new", "judged", "stock", "union", "run")
 TEXT_WIDTHS = (6, 6, 7, 6, 5, 7, 7, 6)
 LITERAL_COLUMNS = {"run"}
@@ -273,6 +303,7 @@ def main():
     parser.add_argument("--gds", required=True, help="the GDS that every draw judged")
     parser.add_argument("--out", required=True, help="table to write; the windows go beside it as .tsv")
     parser.add_argument("--rst", help="the same table as a reStructuredText block for a run record")
+    parser.add_argument("--focus", help="boxes to follow (a label and x0 y0 x1 y1 in um a line), such as a change's wiring")
     args = parser.parse_args()
 
     outputs = [pathlib.Path(args.out), pathlib.Path(args.out).with_suffix(".tsv")]
@@ -315,6 +346,8 @@ def main():
         if any(draw["empty"] for draw in draws):
             notes.append(f"{sum(draw['empty'] for draw in draws)} windows drawn in all hold nothing of the layout, "
                          f"as in the notch, and are cut as their nearest tap alone")
+        if args.focus:
+            notes += focus_notes(args.focus, grid, draws)
         report = text_table(title, rows, notes)
         if args.rst:
             block = rst_table(title, args.gds, rows, notes)

@@ -63,6 +63,22 @@ def nets(text, path, section_name):
     return result
 
 
+def segment_points(segment, dbu):
+    """Points of a route segment in um; '*' repeats the previous coordinate, and a RECT patch counts at its point."""
+    points = []
+    previous = [None, None]
+    for group in re.findall(r"\( ([^()]*) \)", segment):
+        values = group.split()
+        if len(values) < 2 or len(values) > 3 or any(not re.fullmatch(r"-?\d+|\*", value) for value in values[:2]):
+            continue
+        point = [previous[index] if value == "*" else int(value) for index, value in enumerate(values[:2])]
+        if None in point:
+            raise DefError(f"a route starts with '*': {segment[:60]}")
+        previous = point
+        points.append((point[0] / dbu, point[1] / dbu))
+    return points
+
+
 def segment_layers(segment, vias, path):
     tokens = segment.split()
     layers = {tokens[0]}
@@ -82,6 +98,7 @@ def main():
     parser.add_argument("after", help="DEF of the changed layout")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF with the fixed vias")
     parser.add_argument("--out", help="write the report here as well")
+    parser.add_argument("--boxes", help="write the box of each rerouted net's changed wiring here (net x0 y0 x1 y1, um)")
     args = parser.parse_args()
 
     texts = {key: read_text(getattr(args, key)) for key in ("before", "after")}
@@ -89,7 +106,12 @@ def main():
     for key in ("before", "after"):
         vias.update(via_layers(texts[key], getattr(args, key), args.lef))
 
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", texts["after"], re.M)
+    if not units:
+        raise DefError(f"{args.after}: no UNITS DISTANCE MICRONS")
+    dbu = int(units.group(1))
     lines = []
+    boxes = []
     changed_layers = collections.Counter()
     for section_name in ("SPECIALNETS", "NETS"):
         before = nets(texts["before"], args.before, section_name)
@@ -104,9 +126,14 @@ def main():
             if old == new:
                 continue
             rerouted.append(name)
+            points = []
             for segment in (old - new) + (new - old):
                 for layer in segment_layers(segment, vias, args.after):
                     changed_layers[layer] += 1
+                points += segment_points(segment, dbu)
+            if points:
+                xs, ys = zip(*points)
+                boxes.append(f"{name} {min(xs):.3f} {min(ys):.3f} {max(xs):.3f} {max(ys):.3f}")
         lines.append(f"{section_name.lower()}: {len(before)} before, {len(after)} after, "
                      f"{len(added)} added, {len(removed)} removed, {len(reconnected)} reconnected, {len(rerouted)} rerouted")
         for label, names in (("added", added), ("removed", removed), ("reconnected", reconnected), ("rerouted", rerouted)):
@@ -118,6 +145,8 @@ def main():
     text = "\n".join(lines) + "\n"
     if args.out:
         pathlib.Path(args.out).write_text(text)
+    if args.boxes:
+        pathlib.Path(args.boxes).write_text("\n".join(boxes) + "\n")
     print(text, end="")
     return 0
 
