@@ -39,9 +39,9 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 metal-eco: $(METAL)/eco.odb
 
 $(METAL)/hash/eco.sha: $(BASE_STAMP) FORCE
-	@$(call update_hash,$(BASE_FINAL)/dslash_tile.odb $(BASE_FINAL)/dslash_tile.def flow/metal_eco.tcl scripts/spares.py rtl/apb_regs.sv $(BACKEND_INPUTS))
+	@$(call update_hash,$(BASE_FINAL)/dslash_tile.odb $(BASE_FINAL)/dslash_tile.def flow/metal_eco.tcl scripts/spares.py scripts/wiring_diff.py rtl/apb_regs.sv $(BACKEND_INPUTS))
 
-$(METAL)/eco.odb: $(METAL)/hash/eco.sha scripts/wiring_diff.py
+$(METAL)/eco.odb: $(METAL)/hash/eco.sha
 	@$(call run_stage,ECO_BASE=$(BASE_FINAL) FLOW_RESULTS=$(METAL) $(call layout,flow/metal_eco.tcl),metal_eco,$(METAL)/logs)
 	@grep "^metal eco:" $(METAL)/logs/metal_eco.log
 	@cp $(BASE_FLOW)/scan_chains.tsv $(METAL)/scan_chains.tsv

@@ -14,9 +14,9 @@ dslash_tile,max_delays_ns,1
 dslash_tile,period_ns,1
 dslash_tile,power_mw,27.8064
 dslash_tile,setup_slack_ns,0.0264
-dslash_tile,synth_cells,41903
+dslash_tile,synth_cells,41286
 dslash_tile,timed_endpoints,56138
-dslash_tile,wire_length_um,554525
+dslash_tile,wire_length_um,554575
 dslash_tile-shift,bench_lanes,4
 dslash_tile-shift,bench_peak_from_ns,3943
 dslash_tile-shift,bench_peak_to_ns,6943
