@@ -174,3 +174,15 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 26,049
      - Release 1.1
+   * - P
+     - ``16f966a``
+     - release 1.1 rebuilt by ``make base``, metal-only change and GDS
+       (``make gds THREADS=8``), views, both sign-off runs whole with
+       ``--record``, final checks
+     - +26.4
+     - 0
+     - +14.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,049
+     - Release 1.2

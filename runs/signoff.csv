@@ -32,6 +32,6 @@ dslash_tile-shift,max_delays_ns,1
 dslash_tile-shift,period_ns,1
 dslash_tile-shift,power_mw,7.07325
 dslash_tile-shift,setup_slack_ns,0.0264
-dslash_tile-shift,synth_cells,41903
+dslash_tile-shift,synth_cells,41286
 dslash_tile-shift,timed_endpoints,56138
-dslash_tile-shift,wire_length_um,554525
+dslash_tile-shift,wire_length_um,554575
