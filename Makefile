@@ -109,10 +109,10 @@ FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off of release 1.2: the release 1.1 base, the metal-only change and its GDS, then the views first,
-# because the rebuilt check holds the committed ones to them
+# sign-off of release 1.2: the release 1.1 base, the metal-only change and its GDS, and the synthesized 1.2 RTL
+# that equivalence compares it with, then the views first, because the rebuilt check holds the committed ones to them
 # then each configuration whole, one at a time, and the project's own checks of the final layout
-signoff: $(FINAL)/dslash_tile.gds
+signoff: $(FINAL)/dslash_tile.gds $(NETLIST)
 	@test "$(LAYOUT)" = metal || { echo "signoff: the configurations judge the metal layout, not LAYOUT=$(LAYOUT)"; exit 1; }
 	@status=0; \
 	$(MAKE) views || status=1; \
@@ -146,7 +146,7 @@ drc-draws: $(FINAL)/dslash_tile.gds
 		$(if $(wildcard build/signoff/dslash_tile/report.json),0=build/signoff/dslash_tile) \
 		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
-final-checks: $(FINAL)/dslash_tile.gds
+final-checks: $(FINAL)/dslash_tile.gds $(NETLIST)
 	@status=0; \
 	$(if $(filter metal,$(LAYOUT)),$(MAKE) eco-rtl || status=1;) \
 	python3 scripts/check_floorplan.py --def $(FINAL)/dslash_tile.def --flow flow || status=1; \
