@@ -25,7 +25,8 @@ Runs
      - ``make base`` (release 1.1 from its own commit, 333 s) and ``make gds
        THREADS=8`` from empty ``build/base`` and ``build/metal`` folders,
        ``make update-views``, both configurations whole with ``--record``
-       (``-j 14``), ``make final-checks``
+       (``-j 14``), ``make final-checks``, and the drc check with seeds 1 to
+       5 and 7 (``make drc-draws``)
 
 The change
 ----------
@@ -222,10 +223,41 @@ and ``equiv`` (6 of 6) and ``rtl`` (7 of 7) passed.
 DRC of the changed wiring
 -------------------------
 
-The drc check judges 124 of the die's 616 windows a run. The changed wiring
-touches 7 windows along the south edge (``build/metal/changed_wiring.txt``),
-and run P's own draw judged 1 of them (column 5, line 0), with no marker
-beyond a stock block's. The router's check after fill and
+The drc check judges 124 of the die's 616 windows a run, drawn by a seed.
+The changed wiring touches 7 windows along the south edge
+(``build/metal/changed_wiring.txt``, written by the metal-only stage). Run P
+drew seed 0 in its own sign-off run, and ``make drc-draws`` then ran seeds 1
+to 3 and 4, 5 and 7 on run P's final GDS, three at a time at two cores each
+(about 30 minutes a draw). The table below is written by
+``scripts/drc_draws.py --rst --focus`` from the seven draws.
+
+.. written by scripts/drc_draws.py, do not edit
+
+.. table:: drc draws on ``build/metal/final/dslash_tile.gds`` (sha256 e82f7534880fc6be), 616 windows of 9.782 x 9.622 um, 544 of them holding layout
+
+   ====  =====  ======  =====  ===  ======  =====  =====  =============================
+   seed  drawn  layout  empty  new  judged  stock  union  run
+   ====  =====  ======  =====  ===  ======  =====  =====  =============================
+   0     124    120     4      120  0       91919  120    ``build/signoff/dslash_tile``
+   1     124    120     4      54   0       90533  174    ``build/signoff/drc_seed_1``
+   2     124    124     0      33   0       90534  207    ``build/signoff/drc_seed_2``
+   3     124    121     3      22   0       91392  229    ``build/signoff/drc_seed_3``
+   4     124    123     1      16   0       93813  245    ``build/signoff/drc_seed_4``
+   5     124    118     6      18   0       89045  263    ``build/signoff/drc_seed_5``
+   7     124    124     0      19   0       93762  282    ``build/signoff/drc_seed_7``
+   ====  =====  ======  =====  ===  ======  =====  =====  =============================
+
+union: 282 of the 544 windows that hold layout (51.8%), 616 windows on the die, over 7 draws with 0 judged markers
+
+18 windows drawn in all hold nothing of the layout, as in the notch, and are cut as their nearest tap alone
+
+focus: 10 boxes of build/metal/changed_wiring.txt touch 7 windows (column/line 0/0, 1/0, 2/0, 3/0, 4/0, 5/0, 5/1), 5 of them judged (0/0, 3/0, 4/0, 5/0, 5/1)
+
+No draw judged a marker beyond the stock block's. Five of the seven windows
+that the changed wiring touches were judged. The two that were not (columns
+1 and 2 of the bottom line, x 9.8 to 29.3 um) hold the decode term's driver,
+spare group 49 and the new wires from the byte-offset ports, and no seed of
+this record or of release 1.1's drew them. The router's check after fill and
 sign-off's routing check, which hold the technology LEF's rules over the
 whole layout, found nothing on the changed nets.
 
@@ -245,8 +277,8 @@ Also in this release
 Not checked
 -----------
 
-- Most of the windows that the changed wiring touches were not judged by the
-  drc check (see above).
+- Two of the seven drc windows that the changed wiring touches were not
+  judged by the drc check (see above).
 - The figures of the paths through the changed logic come from the flow's
   own extraction, not from sign-off's, whose reports give the worst path of
   each group alone.
