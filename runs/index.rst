@@ -186,3 +186,14 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 26,049
      - Release 1.2
+   * - Q
+     - ``812b084``
+     - ``make signoff THREADS=8`` from a clean checkout, then both
+       configurations with ``--release``
+     - +26.4
+     - 0
+     - +14.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,049
+     - Release 1.2

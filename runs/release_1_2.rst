@@ -27,6 +27,53 @@ Runs
        ``make update-views``, both configurations whole with ``--record``
        (``-j 14``), ``make final-checks``, and the drc check with seeds 1 to
        5 and 7 (``make drc-draws``)
+   * - Q
+     - ``812b084``
+     - ``make signoff THREADS=8`` from a clean checkout, then both
+       configurations with ``--release`` on its layout
+
+A first clean-checkout run, of commit ``98e0f01``, was stopped in its first
+sign-off run, where ``size``, ``equiv`` and ``gatesim`` could not run::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/flow/synth/dslash_tile.v
+
+The metal layout no longer comes from synthesis, so nothing in ``make
+signoff`` built the synthesized 1.2 RTL, which run P's working folder held
+from an earlier ``make ci-flow``. Commit ``812b084`` makes ``make signoff``
+and ``make final-checks`` synthesize it.
+
+Run Q builds commit ``812b084``, whose README gives run P's figures. It
+rebuilt release 1.1, applied the change, built the views and ran both
+sign-off configurations and the final checks in 50 minutes (2,973 s), the
+release 1.1 rebuild in 417 s and the change in 47 s of that. Its final DEF
+is byte-identical to run P's (sha256 ``caf9d5582173...``). Every check of
+``make signoff`` passed, and the record check compared run Q with
+``runs/signoff.csv``::
+
+    SIGNOFF PASS dslash_tile: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS dslash_tile-shift: 31 passed; not applicable: lock, antenna, levels
+    eco-rtl: rtl/ is release 1.1's RTL with eco/apb_byte_offset.patch
+    check_floorplan: pass
+    scan check passed
+    scan simulation PASS: 24 chains, 8692 flops, longest chain 365
+    reset simulation PASS
+    check_targets: pass
+    route_report: 0 defects, 572 boundary pin markers
+    spares: pass
+    check_views: PASS
+
+The lock check is not applicable in a checkout without the lock folder beside
+it, and ``signoff lock`` passed in the working repository. Both
+configurations were then run with ``--release`` on run Q's layout, one after
+the other (14 threads)::
+
+    SIGNOFF PASS dslash_tile: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS dslash_tile-shift: 31 passed; not applicable: lock, antenna, levels
+
+Each report gives release true and no check left unrun, in 800 and 798 s.
+CI (``.ci/run`` with an empty HOME, at 4 threads) passed in a fresh clone of
+commit ``72287a9`` in 435 s.
 
 The change
 ----------
