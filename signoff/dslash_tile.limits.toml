@@ -76,3 +76,10 @@ max = 1728
 [[goal]]
 figure = "die_area_um2"
 max = 59200
+
+# power recovery of release 1.3: the standard cells' power at the func peak,
+# macros aside, at most 90% of release 1.2's 16.37 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.7
