@@ -106,12 +106,8 @@ set spare_nets {}
 set spare_area 0.0
 set group 0
 foreach centre $centres {
-    lassign $centre centre_x centre_y
     set low [odb::dbNet_create $block spare_${group}_low]
     lappend spare_nets $low
-    set lines {1 0 2 3 4}
-    set line 0
-    set offset 0
     foreach kind $order {
         set master [$db findMaster [dict get $mix $kind]_ASAP7_75t_R]
         set inst [odb::dbInst_create $block $master spare_${group}_$kind]
@@ -123,42 +119,34 @@ foreach centre $centres {
                 [$inst findITerm [$mterm getName]] connect $low
             }
         }
-        if {$offset > 0 && $offset + [$master getWidth] > $block_width} {
-            incr line
-            set offset 0
-        }
-        $inst setLocation [expr {round($centre_x * $dbu) - $block_width / 2 + $offset}] \
-            [expr {round($centre_y * $dbu) + ([lindex $lines $line] - 1) * $row_height}]
-        $inst setPlacementStatus PLACED
-        set offset [expr {$offset + [$master getWidth]}]
         set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         lappend spare_cells $inst
     }
     incr group
 }
 
-# legalization
-# every other cell is locked, so only the spares move
-set locked {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [list $inst $status]
+proc seat_group {group centre_x centre_y} {
+    global block dbu order row_height block_width
+    set lines {1 0 2 3 4}
+    set line 0
+    set offset 0
+    foreach kind $order {
+        set inst [$block findInst spare_${group}_$kind]
+        set width [[$inst getMaster] getWidth]
+        if {$offset > 0 && $offset + $width > $block_width} {
+            incr line
+            set offset 0
+        }
+        $inst setLocation [expr {round($centre_x * $dbu) - $block_width / 2 + $offset}] \
+            [expr {round($centre_y * $dbu) + ([lindex $lines $line] - 1) * $row_height}]
+        $inst setPlacementStatus PLACED
+        set offset [expr {$offset + $width}]
     }
 }
-detailed_placement
-foreach item $locked {
-    lassign $item inst status
-    $inst setPlacementStatus $status
-}
-check_placement -verbose
 
-# group spread
-set widest 0.0
-set farthest_tie 0.0
-for {set group 0} {$group < [llength $centres]} {incr group} {
+# spread of a group's cells about their mean, largest and for the tie cells, in um
+proc group_spread {group} {
+    global block dbu order
     set points {}
     foreach kind $order {
         set box [[$block findInst spare_${group}_$kind] getBBox]
@@ -168,6 +156,8 @@ for {set group 0} {$group < [llength $centres]} {incr group} {
     set ys [lmap point [dict values $points] { lindex $point 1 }]
     set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set widest 0.0
+    set farthest_tie 0.0
     dict for {kind point} $points {
         set distance [expr {abs([lindex $point 0] - $mean_x) + abs([lindex $point 1] - $mean_y)}]
         set widest [expr {max($widest, $distance)}]
@@ -175,6 +165,55 @@ for {set group 0} {$group < [llength $centres]} {incr group} {
             set farthest_tie [expr {max($farthest_tie, $distance)}]
         }
     }
+    return [list $widest $farthest_tie]
+}
+
+# legalization
+# every other cell is locked, so only the spares move
+proc legalize_spares {} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [list $inst $status]
+        }
+    }
+    detailed_placement
+    foreach item $locked {
+        lassign $item inst status
+        $inst setPlacementStatus $status
+    }
+}
+
+for {set group 0} {$group < [llength $centres]} {incr group} {
+    seat_group $group {*}[lindex $centres $group]
+}
+legalize_spares
+
+# a group that lands among full rows spreads out, so it is seated again a few um aside, the nearest offset first
+set offsets {{2.2 0} {-2.2 0} {0 1.3} {0 -1.3} {2.2 1.3} {-2.2 1.3} {2.2 -1.3} {-2.2 -1.3} {4.4 0} {-4.4 0} {0 2.6} {0 -2.6}}
+for {set group 0} {$group < [llength $centres]} {incr group} {
+    set tries $offsets
+    while {[lindex [group_spread $group] 0] > 5.0 && [llength $tries] > 0} {
+        set tries [lassign $tries offset]
+        lassign [lindex $centres $group] centre_x centre_y
+        seat_group $group [expr {$centre_x + [lindex $offset 0]}] [expr {$centre_y + [lindex $offset 1]}]
+        legalize_spares
+        puts [format "spares: group %d seated again %.1f um, %.1f um aside, spread %.1f um" $group {*}$offset [lindex [group_spread $group] 0]]
+    }
+}
+check_placement -verbose
+
+# group spread
+set widest 0.0
+set farthest_tie 0.0
+for {set group 0} {$group < [llength $centres]} {incr group} {
+    lassign [group_spread $group] spread tie_spread
+    set widest [expr {max($widest, $spread)}]
+    set farthest_tie [expr {max($farthest_tie, $tie_spread)}]
 }
 puts [format "spares: farthest cell %.1f um and farthest tie cell %.1f um from its group's mean" $widest $farthest_tie]
 if {$widest > 5.0} {
