@@ -28,12 +28,16 @@ read_sdc -read_dir /opt/signoff $sdc
 # the reset bypass multiplexers are kit cells and must stay as instantiated
 set_dont_touch [get_cells {u_rst_sync_clk u_rst_sync_pclk u_apb.u_version}]
 
-synthesize -effort medium -stages $out_dir/stages
+# power
+# the ports of the workload test price switching, and a weight on power turns register enables into clock gates
+read_activity -scope dslash_tile_tb.dut $::env(ACTIVITY_VCD)
+synthesize -effort medium -power 1 -stages $out_dir/stages
 
 # results
 file mkdir $out_dir
 write_netlist $out_dir/dslash_tile.v
-report_results > $out_dir/results.rpt
+report_results -power > $out_dir/results.rpt
+report_power > $out_dir/power.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_estimate > $out_dir/estimate.rpt
 report_checks -path_count 10 > $out_dir/timing.rpt

@@ -8,8 +8,8 @@ EQUIV := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
 
-# synthesis run: $(call synthesize,OUT_DIR,SDC,SOURCES)
-synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
+# synthesis run, priced for power by the port activity in a dump: $(call synthesize,OUT_DIR,SDC,SOURCES,ACTIVITY_VCD)
+synthesize = ACTIVITY_VCD=$(4) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
 
 # summary line of a synthesis log: cells, registers, area and the estimated clock margin
 synthesis_summary = grep -h "FLOW-040" $(1)
@@ -27,3 +27,6 @@ gate_sim = $(SIM) sim -nospecify --top $(1) --seed 1 --threads 4
 # four-state simulation of the RTL with the kit's cell models for the cells it instantiates: $(call rtl_sim,TOP)
 KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 rtl_sim = $(SIM) sim --top $(1) --seed 1 $(addprefix -v ,$(KIT_MODELS))
+
+# dump of a bench test for the activity of the ports: $(call dump_activity,TOP,VCD,TEST)
+dump_activity = $(call rtl_sim,$(1)) --timescale 1ns/1ps -vcd $(2) +test=$(3)
