@@ -5,14 +5,8 @@ FLOW := build/flow
 LOGS := $(FLOW)/logs
 HASH := $(FLOW)/hash
 
-# layout that the final stage, the views and the final checks read
-# metal is release 1.2, the metal-only change of the rebuilt release 1.1 database; flow is the all-layer
-# layout of the current RTL from synthesis on
-LAYOUT ?= metal
-ifeq ($(filter $(LAYOUT),metal flow),)
-$(error LAYOUT is metal or flow, not $(LAYOUT))
-endif
-LAYOUT_DIR := build/$(LAYOUT)
+# layout that the final stage, the views and the final checks read: the all-layer layout of the current RTL
+LAYOUT_DIR := $(FLOW)
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_HASH := $(LAYOUT_DIR)/hash
 LAYOUT_CHAINS := $(LAYOUT_DIR)/scan_chains.tsv
@@ -36,8 +30,20 @@ place: $(FLOW)/place.odb
 # a stage is redone when the hash of its inputs changes, not their dates
 update_hash = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-$(HASH)/synth.sha: FORCE
-	@$(call update_hash,$(RTL) $(SYNTH_SCRIPT) constraints/func.sdc)
+# port activity of the workload test, which synthesis prices power by
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+ACTIVITY_VCD := $(FLOW)/activity/workload.vcd
+
+$(HASH)/activity.sha: FORCE
+	@$(call update_hash,$(RTL) $(BENCH_FILES) models/fakeram_256x128.v models/fakeram_256x64.v)
+
+$(ACTIVITY_VCD): $(HASH)/activity.sha
+	@mkdir -p $(@D)
+	@$(call run_stage,$(call dump_activity,dslash_tile_tb,$@,workload) $(RTL) models/fakeram_256x128.v models/fakeram_256x64.v $(BENCH_FILES),activity)
+	@grep -q "^BENCH PASS" $(LOGS)/activity.log || { echo "activity: the workload test did not pass"; exit 1; }
+
+$(HASH)/synth.sha: $(ACTIVITY_VCD) FORCE
+	@$(call update_hash,$(RTL) $(SYNTH_SCRIPT) constraints/func.sdc $(ACTIVITY_VCD))
 
 $(HASH)/floorplan.sha: $(NETLIST) FORCE
 	@$(call update_hash,$(NETLIST) flow/setup.tcl flow/floorplan.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
@@ -63,7 +69,7 @@ run_stage = mkdir -p $(or $(3),$(LOGS)) && start=$$(date +%s) && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(LOGS))/$(2).time
 
 $(NETLIST): $(HASH)/synth.sha
-	@$(call run_stage,$(call synthesize,$(FLOW)/synth,constraints/func.sdc,$(RTL)),synth)
+	@$(call run_stage,$(call synthesize,$(FLOW)/synth,constraints/func.sdc,$(RTL),$(ACTIVITY_VCD)),synth)
 	@$(call synthesis_summary,$(LOGS)/synth.log)
 
 $(FLOW)/%.odb: $(HASH)/%.sha
@@ -109,11 +115,10 @@ FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off of release 1.2: the release 1.1 base, the metal-only change and its GDS, and the synthesized 1.2 RTL
-# that equivalence compares it with, then the views first, because the rebuilt check holds the committed ones to them
-# then each configuration whole, one at a time, and the project's own checks of the final layout
-signoff: $(FINAL)/dslash_tile.gds $(NETLIST)
-	@test "$(LAYOUT)" = metal || { echo "signoff: the configurations judge the metal layout, not LAYOUT=$(LAYOUT)"; exit 1; }
+# sign-off: release 1.2 rebuilt from its own commit, whose final DEF the frozen check compares the hand-off
+# interface with, the layout of the current RTL and its GDS, then the views first, because the rebuilt check
+# holds the committed ones to them, then each configuration whole, one at a time, and the project's own checks
+signoff: $(RELEASE_1_2_STAMP) $(FINAL)/dslash_tile.gds $(NETLIST)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	for name in $(SIGNOFF_RUNS); do \
@@ -126,8 +131,7 @@ signoff: $(FINAL)/dslash_tile.gds $(NETLIST)
 
 # drc draws for the release
 # a drc run checks a fifth of the die's windows, so the release takes several seeds side by side, THREADS cores each, and counts
-# the windows they cover together, with the draw of the last sign-off run as seed 0 and, on the metal layout, the windows that
-# the changed wiring crosses
+# the windows they cover together, with the draw of the last sign-off run as seed 0
 SEEDS ?= 1 2 3 4 5
 DRC_DRAWS := build/signoff/drc_draws
 
@@ -142,13 +146,11 @@ drc-draws: $(FINAL)/dslash_tile.gds
 		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
 	done; \
 	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt --rst $(DRC_DRAWS).rst \
-		$(if $(filter metal,$(LAYOUT)),--focus $(LAYOUT_DIR)/changed_wiring.txt) \
 		$(if $(wildcard build/signoff/dslash_tile/report.json),0=build/signoff/dslash_tile) \
 		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
 final-checks: $(FINAL)/dslash_tile.gds $(NETLIST)
 	@status=0; \
-	$(if $(filter metal,$(LAYOUT)),$(MAKE) eco-rtl || status=1;) \
 	python3 scripts/check_floorplan.py --def $(FINAL)/dslash_tile.def --flow flow || status=1; \
 	python3 scripts/check_scan.py $(LAYOUT_CHAINS) $(FINAL_NETLIST) $(SCAN_CHECK_OPTIONS) || status=1; \
 	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_CHAINS) \
@@ -162,8 +164,8 @@ final-checks: $(FINAL)/dslash_tile.gds $(NETLIST)
 		cmp -s $(LAYOUT_DIR)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
 	exit $$status
 
-# the router's own reports by class: detailed route (all-layer flow), ECO and the check after fill
-ROUTE_REPORTS := $(if $(filter flow,$(LAYOUT)),$(FLOW)/route_drc.rpt) $(LAYOUT_DIR)/eco_drc.rpt $(FINAL)/route_drc.rpt
+# the router's own reports by class: detailed route, ECO and the check after fill
+ROUTE_REPORTS := $(FLOW)/route_drc.rpt $(FLOW)/eco_drc.rpt $(FINAL)/route_drc.rpt
 
 route-report: $(FINAL)/dslash_tile.def
 	@status=0; \

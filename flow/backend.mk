@@ -23,7 +23,7 @@ $(HASH)/route.sha: $(FLOW)/cts.odb FORCE
 $(HASH)/eco.sha: $(FLOW)/route.odb FORCE
 	@$(call update_hash,$< flow/eco.tcl $(BACKEND_INPUTS))
 
-# final stage of the layout that LAYOUT names, from its ECO stage
+# final stage, from the ECO stage
 $(LAYOUT_HASH)/final.sha: $(LAYOUT_DIR)/eco.odb FORCE
 	@$(call update_hash,$< flow/final.tcl $(BACKEND_INPUTS))
 

@@ -1,6 +1,9 @@
-# release 1.2 is a metal-only change of release 1.1
+# release 1.2 is the current release: a metal-only change of release 1.1, rebuilt here from the two release
+# commits' own files, so that later flow changes cannot move it. Its final DEF is the hand-off interface that the
+# frozen check holds the current layout to.
+
 # base: the release 1.1 layout, rebuilt to GDS from the release 1.1 commit's own RTL, constraints and flow,
-# so that later flow changes cannot move it, and held to the final DEF of its release run
+# and held to the final DEF of its release run
 BASE_COMMIT := 7109eaa8a30672f4db79a8d8e5ad4dffb723a797
 BASE_DEF_SHA256 := fed5b6c25ff5c0e0e936903a8f28f9c3ee23514d072645b929d0ebd30f68db8d
 BASE_THREADS := 8
@@ -10,7 +13,7 @@ BASE_FINAL := $(BASE_FLOW)/final
 
 BASE_STAMP := $(BASE)/base_$(BASE_COMMIT).ok
 
-.PHONY: base metal-eco eco-rtl
+.PHONY: base metal-eco
 
 base: $(BASE_STAMP)
 
@@ -31,29 +34,28 @@ $(BASE_STAMP):
 	@touch $@
 
 # metal-only change
-# the stage rewires spare cells and tie cells of the base database and routes the changed nets alone; its
-# database is the ECO stage of the metal layout, which the final stage, the GDS and the views then take
-METAL := build/metal
-TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# the release 1.2 commit's own make applies its metal-only stage to the base above, which its build folder links
+# to, and takes the layout to its final DEF, held to that of the release run
+RELEASE_1_2_COMMIT := 685bdb9dab9aa4d8e654d2be8918f07d715cb22f
+RELEASE_1_2_DEF_SHA256 := caf9d558217358b2352d97cf59089cfb9f418bd7dcbf4ac26e0a5d39690d2fa0
+RELEASE_1_2 := build/release_1_2
+RELEASE_1_2_FINAL := $(RELEASE_1_2)/build/metal/final
+RELEASE_1_2_STAMP := $(RELEASE_1_2)/release_$(RELEASE_1_2_COMMIT).ok
 
-metal-eco: $(METAL)/eco.odb
+metal-eco: $(RELEASE_1_2_STAMP)
 
-$(METAL)/hash/eco.sha: $(BASE_STAMP) FORCE
-	@$(call update_hash,$(BASE_FINAL)/dslash_tile.odb $(BASE_FINAL)/dslash_tile.def flow/metal_eco.tcl scripts/spares.py scripts/wiring_diff.py rtl/apb_regs.sv $(BACKEND_INPUTS))
-
-$(METAL)/eco.odb: $(METAL)/hash/eco.sha
-	@$(call run_stage,ECO_BASE=$(BASE_FINAL) FLOW_RESULTS=$(METAL) $(call layout,flow/metal_eco.tcl),metal_eco,$(METAL)/logs)
-	@grep "^metal eco:" $(METAL)/logs/metal_eco.log
-	@cp $(BASE_FLOW)/scan_chains.tsv $(METAL)/scan_chains.tsv
-	@python3 scripts/wiring_diff.py $(BASE_FINAL)/dslash_tile.def $(METAL)/eco.def --lef $(TECH_LEF) \
-		--out $(METAL)/wiring_diff.txt --boxes $(METAL)/changed_wiring.txt | grep -v "^  "
-
-# the release 1.2 RTL is release 1.1's with the patch in eco/, so the patch applied to a copy of the base's RTL
-# must give rtl/ as it stands
-ECO_RTL_PATCH ?= eco/apb_byte_offset.patch
-
-eco-rtl: $(BASE_STAMP)
-	@rm -rf $(METAL)/eco_rtl && mkdir -p $(METAL)/eco_rtl && cp -r $(BASE)/rtl $(METAL)/eco_rtl/rtl
-	@patch -s -d $(METAL)/eco_rtl -p1 < $(ECO_RTL_PATCH) || { echo "eco-rtl: $(ECO_RTL_PATCH) does not apply to release 1.1's RTL"; exit 1; }
-	@diff -r $(METAL)/eco_rtl/rtl rtl || { echo "eco-rtl: rtl/ is not release 1.1's RTL with $(ECO_RTL_PATCH)"; exit 1; }
-	@echo "eco-rtl: rtl/ is release 1.1's RTL with $(ECO_RTL_PATCH)"
+$(RELEASE_1_2_STAMP): $(BASE_STAMP)
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "metal-eco: commit $(RELEASE_1_2_COMMIT) is not in this clone, which needs the history of release 1.2"; exit 1; }
+	@rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)/build
+	@git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)
+	@ln -s $(abspath $(BASE)) $(RELEASE_1_2)/build/base
+	@echo "metal-eco: release 1.2 ($(RELEASE_1_2_COMMIT)) from the base to its final DEF in $(RELEASE_1_2)"
+	@start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_2) final THREADS=$(BASE_THREADS) > $(RELEASE_1_2)/release.log 2>&1 || \
+		{ tail -20 $(RELEASE_1_2)/release.log; exit 1; }; \
+	echo "metal-eco: $$(( $$(date +%s) - start )) s"
+	@echo "$(RELEASE_1_2_DEF_SHA256)  $(RELEASE_1_2_FINAL)/dslash_tile.def" | sha256sum --quiet -c || \
+		{ echo "metal-eco: the final DEF differs from release 1.2's"; exit 1; }
+	@echo "metal-eco: final DEF equal to release 1.2's (sha256 $(RELEASE_1_2_DEF_SHA256))"
+	@touch $@

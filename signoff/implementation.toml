@@ -3,33 +3,17 @@ patience = 3
 # the test controller drives the four scan clocks from one source, 2.5 ns apart in shift and aligned in capture
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
-# release 1.2 is a metal-only change of release 1.1, whose layout make base rebuilds from its own commit
+# the layout of the current RTL, all layers laid out anew; its hand-off interface is release 1.2's, whose final DEF
+# make metal-eco rebuilds from the release commits
 [files]
 synth = "build/flow/synth/dslash_tile.v"
-def = "build/metal/final/dslash_tile.def"
-gds = "build/metal/final/dslash_tile.gds"
+def = "build/flow/final/dslash_tile.def"
+gds = "build/flow/final/dslash_tile.gds"
 
 [frozen]
-start = "build/base/build/flow/final/dslash_tile.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the change rewires spare and tie cells in the metal layers alone, and M8 and M9 carry the supply mesh, which must not change"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+start = "build/release_1_2/build/metal/final/dslash_tile.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the layout is redone for power in all layers, and the top that places the tile keeps release 1.2's abstract, pin order and outline"
 
 [[mode]]
 name = "func"
@@ -100,16 +84,16 @@ fails = "bench"
 # committed hand-off views, refreshed from the ones just built by make update-views
 [[rebuilt]]
 committed = "views/dslash_tile.lef"
-built = "build/metal/views/dslash_tile.lef"
+built = "build/flow/views/dslash_tile.lef"
 
 [[rebuilt]]
 committed = "views/dslash_tile_*.lib"
-built = "build/metal/views/dslash_tile_*.lib"
+built = "build/flow/views/dslash_tile_*.lib"
 
 [[rebuilt]]
 committed = "views/dslash_tile_*.sdc"
-built = "build/metal/views/dslash_tile_*.sdc"
+built = "build/flow/views/dslash_tile_*.sdc"
 
 [[rebuilt]]
 committed = "doc/pin_order.txt"
-built = "build/metal/views/pin_order.txt"
+built = "build/flow/views/pin_order.txt"
