@@ -27,7 +27,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model function ci signoff final-checks route-report drc-draws
+.PHONY: equiv check-scan early test-model test-power function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -83,7 +83,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares
+.PHONY: pin-order picture ir-maps list-spares power-report
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -176,6 +176,16 @@ route-report: $(FINAL)/dslash_tile.def
 list-spares: $(FINAL)/dslash_tile.def
 	python3 scripts/spares.py $< $(if $(NEAR),--near $(NEAR)) $(if $(KIND),--kind $(KIND))
 
+# power of a sign-off run by class, unit and register group, from its instance table and the netlist it judged
+RUN_DIR ?= build/signoff/dslash_tile
+POWER_NETLIST ?= $(FINAL)/dslash_tile.v
+POWER_REPORT = build/power/$(notdir $(patsubst %/,%,$(RUN_DIR)))
+
+power-report:
+	python3 scripts/power_report.py $(RUN_DIR) $(POWER_NETLIST) \
+		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
+		--out $(POWER_REPORT)/report.txt --rst $(POWER_REPORT)/report.rst
+
 clean-flow:
 	rm -rf $(FLOW)
 
@@ -205,6 +215,9 @@ reset-sim:
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
+test-power:
+	python3 -m pytest -q tests/power
+
 # sign-off runs: $(call signoff_run,NAME,OPTIONS,VERDICTS)
 # the verdict line is read as well as the exit code, because a partial or open run also exits 0
 SIGNOFF_CONFIG := signoff/dslash_tile.toml
@@ -224,6 +237,7 @@ function:
 # quickest first, with the mutants last because they take minutes
 ci:
 	$(MAKE) test-model
+	$(MAKE) test-power
 	$(MAKE) ci-flow
 	$(MAKE) check-scan
 	$(MAKE) scan-sim
