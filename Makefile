@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model test-power function ci signoff final-checks route-report drc-draws
+.PHONY: equiv check-scan early test-model test-power test-slack function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -89,7 +89,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares power-report
+.PHONY: pin-order picture ir-maps list-spares power-report slack-report
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -188,6 +188,17 @@ power-report:
 		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 		--out $(POWER_REPORT)/report.txt --rst $(POWER_REPORT)/report.rst
 
+# setup margin of a sign-off run, its func mode timed again on the run's own inputs (setup at SS, hold at FF)
+SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
+slack_corner = python3 scripts/slack_report.py inputs $(RUN_DIR) $(1) $(SLACK_REPORT) > $(SLACK_REPORT)/$(1).env && \
+	. ./$(SLACK_REPORT)/$(1).env && $(call run_stage,$(call layout,flow/slack.tcl),$(1),$(SLACK_REPORT))
+
+slack-report:
+	@mkdir -p $(SLACK_REPORT)
+	@$(call slack_corner,SS)
+	@$(call slack_corner,FF)
+	@python3 scripts/slack_report.py report $(RUN_DIR) $(SLACK_REPORT)
+
 clean-flow:
 	rm -rf $(FLOW)
 
@@ -220,6 +231,9 @@ test-model:
 test-power:
 	python3 -m pytest -q tests/power
 
+test-slack:
+	python3 -m pytest -q tests/slack
+
 # sign-off runs: $(call signoff_run,NAME,OPTIONS,VERDICTS)
 # the verdict line is read as well as the exit code, because a partial or open run also exits 0
 SIGNOFF_CONFIG := signoff/dslash_tile.toml
@@ -240,6 +254,7 @@ function:
 ci:
 	$(MAKE) test-model
 	$(MAKE) test-power
+	$(MAKE) test-slack
 	$(MAKE) ci-flow
 	$(MAKE) check-scan
 	$(MAKE) scan-sim
