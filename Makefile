@@ -188,16 +188,11 @@ power-report:
 		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 		--out $(POWER_REPORT)/report.txt --rst $(POWER_REPORT)/report.rst
 
-# setup margin of a sign-off run, its func mode timed again on the run's own inputs (setup at SS, hold at FF)
+# setup margin of a sign-off run's func mode, from its own endpoint tables (setup at SS, hold at FF)
 SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
-slack_corner = python3 scripts/slack_report.py inputs $(RUN_DIR) $(1) $(SLACK_REPORT) > $(SLACK_REPORT)/$(1).env && \
-	. ./$(SLACK_REPORT)/$(1).env && $(call run_stage,$(call layout,flow/slack.tcl),$(1),$(SLACK_REPORT))
 
 slack-report:
-	@mkdir -p $(SLACK_REPORT)
-	@$(call slack_corner,SS)
-	@$(call slack_corner,FF)
-	@python3 scripts/slack_report.py report $(RUN_DIR) $(SLACK_REPORT)
+	python3 scripts/slack_report.py $(RUN_DIR) --out $(SLACK_REPORT)/report.txt --rst $(SLACK_REPORT)/report.rst
 
 clean-flow:
 	rm -rf $(FLOW)
