@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model test-power function ci signoff final-checks route-report drc-draws
+.PHONY: equiv check-scan early test-model test-power test-slack function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -89,7 +89,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares power-report
+.PHONY: pin-order picture ir-maps list-spares power-report slack-report
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -188,6 +188,12 @@ power-report:
 		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 		--out $(POWER_REPORT)/report.txt --rst $(POWER_REPORT)/report.rst
 
+# setup margin of a sign-off run's func mode, from its own endpoint tables (setup at SS, hold at FF)
+SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
+
+slack-report:
+	python3 scripts/slack_report.py $(RUN_DIR) --out $(SLACK_REPORT)/report.txt --rst $(SLACK_REPORT)/report.rst
+
 clean-flow:
 	rm -rf $(FLOW)
 
@@ -220,6 +226,9 @@ test-model:
 test-power:
 	python3 -m pytest -q tests/power
 
+test-slack:
+	python3 -m pytest -q tests/slack
+
 # sign-off runs: $(call signoff_run,NAME,OPTIONS,VERDICTS)
 # the verdict line is read as well as the exit code, because a partial or open run also exits 0
 SIGNOFF_CONFIG := signoff/dslash_tile.toml
@@ -240,6 +249,7 @@ function:
 ci:
 	$(MAKE) test-model
 	$(MAKE) test-power
+	$(MAKE) test-slack
 	$(MAKE) ci-flow
 	$(MAKE) check-scan
 	$(MAKE) scan-sim
