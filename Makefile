@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model test-power test-slack function ci signoff final-checks route-report drc-draws
+.PHONY: equiv check-scan early test-model test-power test-slack test-ports function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -89,7 +89,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares power-report slack-report
+.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -194,6 +194,37 @@ SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
 slack-report:
 	python3 scripts/slack_report.py $(RUN_DIR) --out $(SLACK_REPORT)/report.txt --rst $(SLACK_REPORT)/report.rst
 
+# the ports of the current RTL against release 1.2 in every bench test, cycle for cycle
+# release 1.2's RTL and SRAM models are taken from its commit, and the testbench and its cases from this tree
+PORT_COMPARE := build/port_compare
+PORT_RELEASE := $(PORT_COMPARE)/release_1_2
+PORT_TESTS := $(shell python3 -c "import json; print(' '.join(arg.removeprefix('+test=') for arg in json.load(open('design.json'))['bench']['plusargs']))")
+SRAM_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v
+
+port-compare:
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "port-compare: commit $(RELEASE_1_2_COMMIT) is not in this clone, which needs the history of release 1.2"; exit 1; }
+	@rm -rf $(PORT_COMPARE) && mkdir -p $(PORT_COMPARE)/current $(PORT_RELEASE)/source
+	@git archive $(RELEASE_1_2_COMMIT) design.json rtl models | tar -x -C $(PORT_RELEASE)/source
+	@release_files=; \
+	for name in $$(python3 -c "import json; print(' '.join(json.load(open('$(PORT_RELEASE)/source/design.json'))['files']))") \
+		$(SRAM_MODELS); do \
+		release_files="$$release_files $(PORT_RELEASE)/source/$$name"; \
+	done; \
+	start=$$(date +%s); \
+	for test in $(PORT_TESTS); do \
+		$(call dump_activity,dslash_tile_tb,$(PORT_COMPARE)/current/$$test.vcd,$$test) \
+			$(RTL) $(SRAM_MODELS) $(BENCH_FILES) > $(PORT_COMPARE)/current/$$test.log 2>&1 & \
+		$(call dump_activity,dslash_tile_tb,$(PORT_RELEASE)/$$test.vcd,$$test) \
+			$$release_files $(BENCH_FILES) > $(PORT_RELEASE)/$$test.log 2>&1 & \
+	done; \
+	wait; \
+	echo "port-compare: $(words $(PORT_TESTS)) tests on both RTLs in $$(( $$(date +%s) - start )) s"
+	@python3 scripts/port_trace.py --module $(TOP) --scope dslash_tile_tb.dut \
+		--header rtl/$(TOP).sv --header $(PORT_RELEASE)/source/rtl/$(TOP).sv \
+		--current $(PORT_COMPARE)/current --release $(PORT_RELEASE) --summary $(PORT_COMPARE)/summary.txt \
+		$(PORT_TESTS)
+
 clean-flow:
 	rm -rf $(FLOW)
 
@@ -229,6 +260,9 @@ test-power:
 test-slack:
 	python3 -m pytest -q tests/slack
 
+test-ports:
+	python3 -m pytest -q tests/ports
+
 # sign-off runs: $(call signoff_run,NAME,OPTIONS,VERDICTS)
 # the verdict line is read as well as the exit code, because a partial or open run also exits 0
 SIGNOFF_CONFIG := signoff/dslash_tile.toml
@@ -250,6 +284,7 @@ ci:
 	$(MAKE) test-model
 	$(MAKE) test-power
 	$(MAKE) test-slack
+	$(MAKE) test-ports
 	$(MAKE) ci-flow
 	$(MAKE) check-scan
 	$(MAKE) scan-sim
