@@ -48,6 +48,13 @@ if {[file exists flow/scan_stitch.tcl]} {
     foreach inst $held_cells {
         $inst setPlacementStatus PLACED
     }
+
+    # the clock multiplexers and test_mode inverters stay at their roots through that placement, but a root can fall on a tap cell, so the legalizer takes them too
+    foreach inst [$block getInsts] {
+        if {[string match scan_clock_mux_* [$inst getName]] || [string match test_mode_inverter_* [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # the stitch fixes its clock multiplexers at the roots, which can land on a synchronizer, so each one takes the nearest free span again
