@@ -189,10 +189,12 @@ module site_sequencer
         endcase
       end
 
+      // the rows of a link step fastest, so each vector component meets the three rows of its column in
+      // a row and the lanes' multipliers see one operand change in three cycles
       if (mode == RUN) begin
-        col <= col == 2'd2 ? 2'd0 : col + 2'd1;
-        if (col == 2'd2)
-          row <= row == 2'd2 ? 2'd0 : row + 2'd1;
+        row <= row == 2'd2 ? 2'd0 : row + 2'd1;
+        if (row == 2'd2)
+          col <= col == 2'd2 ? 2'd0 : col + 2'd1;
         if (col == 2'd2 && row == 2'd2)
           link <= link + 4'd1;
       end
