@@ -377,9 +377,16 @@ module mac_lane
       .gclk(sum_gclk)
     );
 
+    // the term reaches a row's adder only in that row's cycle, so the adders of the two idle rows hold still
+    logic signed [SUM_WIDTH-1:0] row_term_re;
+    logic signed [SUM_WIDTH-1:0] row_term_im;
+
+    assign row_term_re = c_enable[i] ? term_re : '0;
+    assign row_term_im = c_enable[i] ? term_im : '0;
+
     always_ff @(posedge sum_gclk) begin
-      re <= c_load ? term_re : re + term_re;
-      im <= c_load ? term_im : im + term_im;
+      re <= c_load ? term_re : re + row_term_re;
+      im <= c_load ? term_im : im + row_term_im;
     end
 
     assign sum_re[i] = re;
