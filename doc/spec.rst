@@ -134,8 +134,11 @@ Lane pipeline
 ~~~~~~~~~~~~~
 
 Within a group the 144 link elements of the site are broadcast one per cycle,
-in link order and, within a link, in row order (i, j). For a backward link the
-link reader fetches element (j, i) instead and raises the conjugate flag. A
+in link order and, within a link, column by column: element (i, j) with the
+row i stepping fastest. Each vector component j therefore meets the three rows
+of its column in consecutive cycles, and the multipliers' vector operand
+changes once in three cycles, which saves switching power. For a backward link
+the link reader fetches element (j, i) instead and raises the conjugate flag. A
 lane reads one neighbor vector per link, into the second half of its vector
 register while the first half is in use.
 
@@ -163,7 +166,9 @@ register while the first half is in use.
        arithmetically and negated for backward links.
    * - C
      - Accumulator i loads the term at element (i, 0) of link 0 of the group
-       and adds it otherwise. This add is the only one-cycle loop.
+       and adds it otherwise. This add is the only one-cycle loop. The term
+       reaches the adder of row i only in that row's cycle and is 0 at the
+       other two, so the adders of the idle rows do not switch.
 
 The banks serve the running group one cycle in nine. In a second fixed cycle of
 each nine-cycle link period they serve a look-ahead read of the same link's
@@ -368,7 +373,11 @@ by location, along the leaves of the clock tree, into 24 chains whose lengths
 differ by less than 5%. The plan's 7,100 registers give about 300 per chain,
 and the DFT run will replace this figure. No chain leaves its group.
 Clock gates are the kit's ICG with ``scan_en`` on the test enable, and
-``scan_out`` is gated by ``test_mode``.
+``scan_out`` is gated by ``test_mode``. Besides the gates that the RTL
+instantiates, synthesis turns the enables of registers that hold most cycles
+(the lanes' look-ahead, bound, running maximum, reference and snapshot
+reference, the bank addresses and a few control words) into gates of the
+same kind.
 
 In shift each group runs on a scan clock of its own, with rising edges 2.5 ns
 apart, which spreads the shift current on the package supply. Adjacent groups'
