@@ -30,3 +30,6 @@ rtl_sim = $(SIM) sim --top $(1) --seed 1 $(addprefix -v ,$(KIT_MODELS))
 
 # dump of a bench test for the activity of the ports: $(call dump_activity,TOP,VCD,TEST)
 dump_activity = $(call rtl_sim,$(1)) --timescale 1ns/1ps -vcd $(2) +test=$(3)
+
+# a bench test of the RTL with a macro defined: $(call bench_sim,TOP,TEST,DEFINE)
+bench_sim = $(call rtl_sim,$(1)) --timescale 1ns/1ps -D$(3) +test=$(2)
