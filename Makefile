@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: equiv check-scan early test-model test-power test-slack test-ports function ci signoff final-checks route-report drc-draws
+.PHONY: mutant-probe equiv check-scan early test-model test-power test-slack test-ports function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -251,6 +251,24 @@ reset-sim:
 	@grep -h "reset_tb:\|reset simulation" $(FLOW)/reset_sim/reset_sim.log | tail -5
 	@grep -q "^reset simulation PASS" $(FLOW)/reset_sim/reset_sim.log
 
+# mutant 109 of sign-off's draw (request_first without its row term) survives, because its extra vector and
+# reference loads at rows 1 and 2 of column 0 repeat values that still hold; the probe asserts that hold in every
+# lane over the two cycles after each load, in every bench test
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+MUTANT_PROBE := build/mutant_probe
+
+mutant-probe:
+	@mkdir -p $(MUTANT_PROBE); status=0; \
+	for test in $(BENCH_TESTS); do \
+		$(call bench_sim,dslash_tile_tb,$$test,LANE_PROBE_WINDOW=2) $(RTL) models/fakeram_256x128.v models/fakeram_256x64.v \
+			$(BENCH_FILES) tests/mutants/lane_probe.sv > $(MUTANT_PROBE)/$$test.log 2>&1 || status=1; \
+		checked=$$(grep -h "^lane_probe: .* cycles checked" $(MUTANT_PROBE)/$$test.log | wc -l); \
+		moved=$$(grep -c "lane_probe: .* moved" $(MUTANT_PROBE)/$$test.log); \
+		grep -q "^BENCH PASS" $(MUTANT_PROBE)/$$test.log && test $$checked -eq 4 && test $$moved -eq 0 || status=1; \
+		echo "mutant-probe: $$test, $$checked lanes checked, $$moved moves, $$(tail -1 $(MUTANT_PROBE)/$$test.log)"; \
+	done; \
+	test $$status -eq 0 && echo "mutant-probe: pass" || { echo "mutant-probe: fail"; exit 1; }
+
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -283,6 +301,7 @@ function:
 ci:
 	$(MAKE) test-model
 	$(MAKE) test-power
+	$(MAKE) mutant-probe
 	$(MAKE) test-slack
 	$(MAKE) test-ports
 	$(MAKE) ci-flow
