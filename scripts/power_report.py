@@ -363,10 +363,17 @@ def main():
     units.update(design.clock_units(clock_cells))
     design.logic_units(clock_cells, clock_nets, units)
 
+    # combinational cones by the register group they feed, found the same way with groups in place of units
+    cone_units = {name: group_of(clean(name)) if kind == "register" else units[name]
+                  for name, kind in design.kind.items() if kind in ("register", "gate", "macro")}
+    cone_units.update({name: units[name] for name in clock_cells})
+    design.logic_units(clock_cells, clock_nets, cone_units)
+
     # sums
     by_class = collections.defaultdict(lambda: [0, [0.0] * 4])
     by_unit = collections.defaultdict(lambda: {"count": 0, "classes": collections.defaultdict(float)})
     by_group = collections.defaultdict(lambda: [0, 0.0])
+    by_cone = collections.defaultdict(lambda: [0, 0.0])
     for name, (_, watts) in rows.items():
         netlist_name = names.get(name)
         kind = classes[netlist_name] if netlist_name else classes[name]
@@ -376,6 +383,10 @@ def main():
             unit = by_unit[units[netlist_name]]
             unit["count"] += 1
             unit["classes"][kind] += watts[3]
+        if kind == "combinational":
+            cone = by_cone[cone_units[netlist_name]]
+            cone[0] += 1
+            cone[1] += watts[3]
         if kind == "flip-flops":
             group = by_group[group_of(name)]
             group[0] += 1
@@ -426,6 +437,14 @@ def main():
     group_rows = [[group, count, f"{1e3 * watts:.3f}", f"{1e6 * watts / count:.2f}"]
                   for group, (count, watts) in groups[:args.groups]]
 
+    # combinational cone table
+    cone_mw = 1e3 * sum(watts for _, watts in by_cone.values())
+    if abs(cone_mw - 1e3 * by_class["combinational"][1][3]) > 1e-6:
+        fail(f"the cones hold {cone_mw:.6f} mW, the combinational class {1e3 * by_class['combinational'][1][3]:.6f} mW")
+    cones = sorted(by_cone.items(), key=lambda item: (-item[1][1], item[0]))
+    cone_header = ["register group or unit fed", "cells", "total mW"]
+    cone_rows = [[cone, count, f"{1e3 * watts:.3f}"] for cone, (count, watts) in cones[:args.groups]]
+
     # sign-off figures against the table
     table_mw = {
         "power_mw": standard_mw + 1e3 * by_class["macros"][1][3],
@@ -450,6 +469,8 @@ def main():
     report += text_table(unit_header, unit_rows)
     report += ["", f"register groups, {min(args.groups, len(groups))} of {len(groups)}", ""]
     report += text_table(group_header, group_rows)
+    report += ["", f"combinational cells by the register group they feed, {min(args.groups, len(cones))} of {len(cones)}", ""]
+    report += text_table(cone_header, cone_rows)
 
     difference = round(standard_mw - signoff_mw, 4) + 0.0
     agrees = abs(difference) <= TOLERANCE_MW
@@ -466,7 +487,9 @@ def main():
         fragment = [verdict[0].upper() + verdict[1:] + ".", ""]
         fragment += rst_table("Power by class (mW)", class_header, class_rows) + [""]
         fragment += rst_table("Power by unit (mW)", unit_header, unit_rows) + [""]
-        fragment += rst_table(f"Register groups, top {len(group_rows)}", group_header, group_rows)
+        fragment += rst_table(f"Register groups, top {len(group_rows)}", group_header, group_rows) + [""]
+        fragment += rst_table(f"Combinational cells by the register group they feed, top {len(cone_rows)}",
+                              cone_header, cone_rows)
         os.makedirs(os.path.dirname(os.path.abspath(args.rst)), exist_ok=True)
         with open(args.rst, "w") as handle:
             handle.write("\n".join(fragment) + "\n")
