@@ -856,7 +856,9 @@ estimate, because the clock tree, the scan multiplexers and the hold and
 repair buffers come on top of the 52,541 placed cells. LANES = 3 would land
 about as far below the estimate, and LANES is the only sizing parameter, so
 the design is neither padded nor cut. The planned size is 56,000 placed
-instances, and the final layout must lie within 5% of it.
+instances, and the final layout must lie within 5% of it. The power-recovery
+layout (run Y) has 56,075, since its clock gates, held adders and smaller
+clock tree roughly cancel in count.
 
 Spare cells (Floorplan, section Spare cells) are physical insurance like taps
 and fill, not function, so they are counted apart. The 56,000 within 5% is
