@@ -39,6 +39,9 @@ JOBS = [
         "registers: paired",
         "# the stitch copies a clock gate for each scan group among its flops",
         "cloned_gates: allow",
+        "# the copies of the gates that synthesis adds for power are not paired with their originals, so every",
+        "# library clock gate is read as the enable of its registers",
+        "clock_gates: as_enables",
     ]),
     ("placed", ["function.v"], ["placed.v"], [
         "registers: paired",
