@@ -197,3 +197,95 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 26,049
      - Release 1.2
+   * - R
+     - ``07646b9``
+     - synthesis priced for power, ``make gds THREADS=8``, power check alone
+     - +20.8 (flow)
+     - 0
+     - +14.9 (flow)
+     - not read
+     - not judged
+     - 26,133
+     - Power recovery
+   * - S
+     - ``a2cabd1``
+     - R with the new clock tree; the same
+     - +21.3 (flow)
+     - 0
+     - +15.1 (flow)
+     - not read
+     - not judged
+     - 26,026
+     - Power recovery
+   * - T
+     - S and a shared accumulator adder, not committed
+     - the same; dropped
+     - +46.5 (flow)
+     - 0
+     - +14.3 (flow)
+     - not read
+     - not judged
+     - 25,678
+     - Power recovery
+   * - U
+     - T and power pricing in placement and repair, not committed
+     - the same; dropped
+     - +47.3 (flow)
+     - 0
+     - +14.4 (flow)
+     - not read
+     - not judged
+     - 25,701
+     - Power recovery
+   * - V
+     - T and power recovery sizing, not committed
+     - the same; dropped
+     - +46.4 (flow)
+     - 0
+     - +14.3 (flow)
+     - not read
+     - not judged
+     - 25,689
+     - Power recovery
+   * - W
+     - T and the column-by-column order, not committed
+     - the same; dropped
+     - +31.0 (flow)
+     - 0
+     - +12.9 (flow)
+     - not read
+     - not judged
+     - 25,607
+     - Power recovery
+   * - X
+     - ``a2cabd1`` and the column-by-column order
+     - the same
+     - +38.1 (flow)
+     - 0
+     - +13.4 (flow)
+     - not read
+     - not judged
+     - 26,096
+     - Power recovery
+   * - Y
+     - ``505b178``, rebuilt from ``e1d4e0f``
+     - power-recovery layout (``make gds THREADS=8``), views, both sign-off
+       runs whole with ``--record``, final checks, drc draws
+     - +28.6
+     - 0
+     - +9.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,108
+     - Power recovery
+   * - Z
+     - ``2153d42``
+     - ``make signoff THREADS=8`` from a clean checkout with the lock beside
+       it
+     - +28.6
+     - 0
+     - +9.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 26,108
+     - Power recovery
