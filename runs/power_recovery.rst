@@ -302,9 +302,9 @@ Tried and dropped
        some 3,300 cells, and the layouts have 52,502 and 51,638 placed
        instances, below the specification's 56,000 within 5% (section
        Size).
-   * - Power pricing of placement and repair (``set_power_test`` on the
-       workload's ports and ``set_opt_config -area_per_power 1`` in place,
-       tree, route and ECO stages; run U)
+   * - The router's own pricing of the workload's power in placement and
+       repair, fed with the dump of the workload's ports, in the place,
+       tree, route and ECO stages (tools page; run U)
      - 15.581 mW
      - 0.70 mW above T: the clock network drew 0.32 mW and the
        combinational cells 0.35 mW more. The cause was not traced further.
@@ -563,11 +563,9 @@ Y's (``cell_power_mw`` 14.349, setup +28.6 ps, hold +9.6 ps, ``shift``
 
 CI (``.ci/run`` with an empty HOME, 8 threads) first failed in a fresh clone
 of commit ``2153d42``, at ``make equiv``: the checker left the scan stitch's
-copies of the gates that synthesis adds for power without partners::
-
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers g_lane[2].u_lane.g_row[0].re[40]$_DFF_P_:clock differs, with registers that no name pairs
-
-Commit ``6943404`` has the second equivalence step read every library clock
+copies of the gates that synthesis adds for power without partners, first
+at the clock pin of ``g_lane[2].u_lane.g_row[0].re[40]``, and gave no
+verdict (the tools page has the message). Commit ``6943404`` has the second equivalence step read every library clock
 gate as the enable of its registers (tools page), and CI then passed in a
 fresh clone of that commit in 351 s. Sign-off's own ``equiv`` check had
 passed on runs Y and Z throughout.
