@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_scan import Netlist  # noqa: E402
@@ -215,7 +216,29 @@ class Design:
                 cells.add(name)
         return cells, ahead
 
-    def clock_units(self, cells):
+    def gate_registers(self, cells, gates):
+        memo = {}
+
+        def registers(name):
+            if name not in memo:
+                memo[name] = collections.Counter()
+                found = collections.Counter()
+                for net in self.outputs[name]:
+                    for load in self.netlist.loads.get(net, []):
+                        if load[0] != "pin":
+                            continue
+                        if load[1] in cells:
+                            found += registers(load[1])
+                        elif self.kind[load[1]] == "gate" and self.clock_net[load[1]] == net:
+                            found += registers(load[1])
+                        elif self.kind[load[1]] in ("register", "macro") and self.clock_net[load[1]] == net:
+                            found[unit_of(clean(load[1]))] += 1
+                memo[name] = found
+            return memo[name]
+
+        return {name: registers(name) for name in gates}
+
+    def clock_units(self, cells, sink_units):
         memo = {}
 
         def sinks(name):
@@ -228,7 +251,7 @@ class Design:
                         if load[1] in cells:
                             units |= sinks(load[1])
                         elif self.kind[load[1]] in ("register", "gate", "macro"):
-                            units.add(unit_of(clean(load[1])))
+                            units.add(sink_units[load[1]])
                 memo[name] = units
             return memo[name]
 
@@ -360,7 +383,21 @@ def main():
 
     # units
     units = {name: unit_of(clean(name)) for name, kind in design.kind.items() if kind in ("register", "gate", "macro")}
-    units.update(design.clock_units(clock_cells))
+
+    # synthesis places its own clock gates at the top level, so each is booked under the unit of the registers it clocks
+    top_gates = sorted(name for name, kind in design.kind.items() if kind == "gate" and units[name] == "top")
+    gate_registers = design.gate_registers(clock_cells, top_gates)
+    untraced = [clean(name) for name in top_gates if not gate_registers[name]]
+    if untraced:
+        fail(f"no unit for {len(untraced)} top-level clock gates, because no register or macro is clocked from them: "
+             f"{' '.join(untraced[:10])}")
+    shared_gates = []
+    for name in top_gates:
+        counts = gate_registers[name]
+        units[name] = min(counts, key=lambda unit: (-counts[unit], unit))
+        if len(counts) > 1:
+            shared_gates.append((clean(name), counts))
+    units.update(design.clock_units(clock_cells, units))
     design.logic_units(clock_cells, clock_nets, units)
 
     # combinational cones by the register group they feed, found the same way with groups in place of units
@@ -467,6 +504,14 @@ def main():
     report += ["", "the table's clock figure is the clock network and the clock gates, its combinational figure",
                "includes fillers and taps, and the macros' rows leave out the power that sign-off adds to each macro", ""]
     report += text_table(unit_header, unit_rows)
+    gate_mw = 1e3 * sum(rows[clean(name)][1][3] for name in top_gates)
+    gate_note = (f"the {len(top_gates)} clock gates at the top level ({gate_mw:.3f} mW) are booked under the unit of the "
+                 f"registers they clock. A gate that clocks registers of several units goes to the unit holding most of "
+                 f"them, the first by name on a tie. {len(shared_gates) or 'None'} of them "
+                 f"{'clock' if len(shared_gates) > 1 else 'clocks'} several units")
+    report += [""] + textwrap.wrap(gate_note + (", by register count:" if shared_gates else "."), 110)
+    report += [f"  {gate}: " + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items()))
+               for gate, counts in shared_gates]
     report += ["", f"register groups, {min(args.groups, len(groups))} of {len(groups)}", ""]
     report += text_table(group_header, group_rows)
     report += ["", f"combinational cells by the register group they feed, {min(args.groups, len(cones))} of {len(cones)}", ""]
@@ -487,6 +532,10 @@ def main():
         fragment = [verdict[0].upper() + verdict[1:] + ".", ""]
         fragment += rst_table("Power by class (mW)", class_header, class_rows) + [""]
         fragment += rst_table("Power by unit (mW)", unit_header, unit_rows) + [""]
+        fragment += [gate_note[0].upper() + gate_note[1:] + (", by register count:" if shared_gates else "."), ""]
+        fragment += [f"* {gate}: " + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items()))
+                     for gate, counts in shared_gates]
+        fragment += [""] if shared_gates else []
         fragment += rst_table(f"Register groups, top {len(group_rows)}", group_header, group_rows) + [""]
         fragment += rst_table(f"Combinational cells by the register group they feed, top {len(cone_rows)}",
                               cone_header, cone_rows)

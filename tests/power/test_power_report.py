@@ -155,9 +155,39 @@ MACRO_TABLE_MW = 1.6
 MACRO_SIGNOFF_MW = 2.0
 
 
-def power_rows():
+# gates that synthesis placed at the top level, one behind a clock buffer and one that clocks two units
+SYNTHESIS_GATES = r"""
+ wire gck2, gck3, gck4, n4, q3, q4, q5, q6;
+ ICGx1_T \clockgate$_1  (.CLK(ck2), .ENA(n4), .SE(test_mode), .GCLK(gck2));
+ BUFx2_T clkbuf_2_gck (.A(gck2), .Y(gck3));
+ DFFHQNx1_T \u_output.valid$_DFF_P_  (.CLK(gck3), .D(q2), .QN(q3));
+ INVx1_T _005_ (.A(q1), .Y(n4));
+ ICGx1_T \clockgate$_2  (.CLK(ck1), .ENA(a), .SE(test_mode), .GCLK(gck4));
+ DFFHQNx1_T \g_lane[1].u_lane.acc[1]$_DFF_P_  (.CLK(gck4), .D(a), .QN(q4));
+ DFFHQNx1_T \g_lane[1].u_lane.acc[2]$_DFF_P_  (.CLK(gck4), .D(a), .QN(q5));
+ DFFHQNx1_T \u_output.flag$_DFF_P_  (.CLK(gck4), .D(a), .QN(q6));
+"""
+
+SYNTHESIS_GATES_POWER = {
+    "clockgate$_1": ("ICGx1_T", 0.02, 0.01, 0.01),
+    "clkbuf_2_gck": ("BUFx2_T", 0.03, 0.02, 0.01),
+    "u_output.valid$_DFF_P_": ("DFFHQNx1_T", 0.10, 0.02, 0.02),
+    "_005_": ("INVx1_T", 0.01, 0.01, 0.01),
+    "clockgate$_2": ("ICGx1_T", 0.02, 0.02, 0.01),
+    "g_lane[1].u_lane.acc[1]$_DFF_P_": ("DFFHQNx1_T", 0.10, 0.02, 0.02),
+    "g_lane[1].u_lane.acc[2]$_DFF_P_": ("DFFHQNx1_T", 0.10, 0.02, 0.02),
+    "u_output.flag$_DFF_P_": ("DFFHQNx1_T", 0.10, 0.02, 0.02),
+}
+SYNTHESIS_GATES_MW = 0.74
+
+
+def with_cells(cells):
+    return NETLIST.replace(" FILLER_T", cells.strip("\n") + "\n FILLER_T", 1)
+
+
+def power_rows(power=POWER):
     rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
-    for name, (cell, internal, switching, leakage) in POWER.items():
+    for name, (cell, internal, switching, leakage) in power.items():
         watts = [internal / 1e3, switching / 1e3, leakage / 1e3]
         rows.append("\t".join([name, cell] + [repr(value) for value in watts + [sum(watts)]]))
     return rows
@@ -176,12 +206,12 @@ def figures(standard_mw=STANDARD_MW):
     }
 
 
-def write_case(folder, rows=None, report=None):
+def write_case(folder, rows=None, report=None, netlist=NETLIST):
     (folder / "run" / "power").mkdir(parents=True)
     (folder / "run" / "power" / "instances.tsv").write_text("\n".join(rows or power_rows()) + "\n")
     (folder / "run" / "report.json").write_text(json.dumps({"figures": report or figures()}))
     (folder / "cells.lef").write_text(LEF)
-    (folder / "tiny.v").write_text(NETLIST)
+    (folder / "tiny.v").write_text(netlist)
     (folder / "func.sdc").write_text("create_clock -name clk -period 1000 [get_ports clk]\n")
 
 
@@ -267,3 +297,36 @@ def test_instance_missing_from_the_netlist_fails(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 1
     assert "in the power table but not in the netlist: _005_" in result.stderr
+
+
+def test_synthesis_gates_go_to_their_registers(tmp_path):
+    write_case(tmp_path, rows=power_rows({**POWER, **SYNTHESIS_GATES_POWER}),
+               report=figures(STANDARD_MW + SYNTHESIS_GATES_MW), netlist=with_cells(SYNTHESIS_GATES))
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stderr
+    text = result.stdout
+
+    # units: count, flip-flops, clock gates, clock network, combinational, total
+    assert not any(line.startswith("top ") for line in text.splitlines())
+    assert totals(text, "u_output") == pytest.approx([7, 0.55, 0.04, 0.27, 0.03, 0.89])
+    assert totals(text, "g_lane[1].u_lane") == pytest.approx([4, 0.80, 0.05, 0, 0, 0.85])
+    assert totals(text, "g_lane[0].u_lane") == pytest.approx([4, 0.52, 0.10, 0, 0.13, 0.75])
+    assert totals(text, "clock trunk") == pytest.approx([1, 0, 0, 0.51, 0, 0.51])
+    assert totals(text, "all units") == pytest.approx([18, 1.87, 0.19, 0.78, 0.31, STANDARD_MW + SYNTHESIS_GATES_MW])
+    assert "the 2 clock gates at the top level (0.090 mW)" in text
+    assert "  clockgate$_2: g_lane[1].u_lane 2, u_output 1" in text
+    assert "* clockgate$_2: g_lane[1].u_lane 2, u_output 1" in (tmp_path / "report.rst").read_text()
+
+
+def test_synthesis_gate_without_registers_fails(tmp_path):
+    cells = r"""
+ wire gck5, n6;
+ ICGx1_T \clockgate$_3  (.CLK(ck1), .ENA(a), .SE(test_mode), .GCLK(gck5));
+ BUFx2_T _006_ (.A(gck5), .Y(n6));
+"""
+    power = {**POWER, "clockgate$_3": ("ICGx1_T", 0.02, 0.01, 0.01), "_006_": ("BUFx2_T", 0.01, 0.01, 0.01)}
+    write_case(tmp_path, rows=power_rows(power), report=figures(STANDARD_MW + 0.07), netlist=with_cells(cells))
+    result = run(tmp_path)
+    assert result.returncode == 1
+    assert "no unit for 1 top-level clock gates" in result.stderr
+    assert "clockgate$_3" in result.stderr
