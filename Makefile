@@ -201,6 +201,10 @@ PORT_RELEASE := $(PORT_COMPARE)/release_1_2
 PORT_TESTS := $(shell python3 -c "import json; print(' '.join(arg.removeprefix('+test=') for arg in json.load(open('design.json'))['bench']['plusargs']))")
 SRAM_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v
 
+PORT_JOBS ?= 4
+PORT_CURRENT_DUMPS := $(PORT_TESTS:%=$(PORT_COMPARE)/current/%.vcd)
+PORT_RELEASE_DUMPS := $(PORT_TESTS:%=$(PORT_RELEASE)/%.vcd)
+
 port-compare:
 	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
 		{ echo "port-compare: commit $(RELEASE_1_2_COMMIT) is not in this clone, which needs the history of release 1.2"; exit 1; }
@@ -212,18 +216,23 @@ port-compare:
 		release_files="$$release_files $(PORT_RELEASE)/source/$$name"; \
 	done; \
 	start=$$(date +%s); \
-	for test in $(PORT_TESTS); do \
-		$(call dump_activity,dslash_tile_tb,$(PORT_COMPARE)/current/$$test.vcd,$$test) \
-			$(RTL) $(SRAM_MODELS) $(BENCH_FILES) > $(PORT_COMPARE)/current/$$test.log 2>&1 & \
-		$(call dump_activity,dslash_tile_tb,$(PORT_RELEASE)/$$test.vcd,$$test) \
-			$$release_files $(BENCH_FILES) > $(PORT_RELEASE)/$$test.log 2>&1 & \
-	done; \
-	wait; \
-	echo "port-compare: $(words $(PORT_TESTS)) tests on both RTLs in $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -j $(PORT_JOBS) port-dumps PORT_RELEASE_FILES="$$release_files" || exit 1; \
+	echo "port-compare: $(words $(PORT_TESTS)) tests on both RTLs in $$(( $$(date +%s) - start )) s, $(PORT_JOBS) at a time"
 	@python3 scripts/port_trace.py --module $(TOP) --scope dslash_tile_tb.dut \
 		--header rtl/$(TOP).sv --header $(PORT_RELEASE)/source/rtl/$(TOP).sv \
 		--current $(PORT_COMPARE)/current --release $(PORT_RELEASE) --summary $(PORT_COMPARE)/summary.txt \
-		$(PORT_TESTS)
+		--jobs $(PORT_JOBS) $(PORT_TESTS)
+
+# a simulation that fails still leaves its log, whose missing BENCH PASS the comparison reports
+.PHONY: port-dumps
+port-dumps: $(PORT_CURRENT_DUMPS) $(PORT_RELEASE_DUMPS)
+
+$(PORT_COMPARE)/current/%.vcd:
+	@-$(call dump_activity,dslash_tile_tb,$@,$*) $(RTL) $(SRAM_MODELS) $(BENCH_FILES) > $(@:.vcd=.log) 2>&1
+
+$(PORT_RELEASE)/%.vcd:
+	@$(if $(PORT_RELEASE_FILES),,$(error port-dumps runs inside make port-compare, which sets PORT_RELEASE_FILES))
+	@-$(call dump_activity,dslash_tile_tb,$@,$*) $(PORT_RELEASE_FILES) $(BENCH_FILES) > $(@:.vcd=.log) 2>&1
 
 clean-flow:
 	rm -rf $(FLOW)
