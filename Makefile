@@ -205,11 +205,26 @@ PORT_JOBS ?= 4
 PORT_CURRENT_DUMPS := $(PORT_TESTS:%=$(PORT_COMPARE)/current/%.vcd)
 PORT_RELEASE_DUMPS := $(PORT_TESTS:%=$(PORT_RELEASE)/%.vcd)
 
+# the ID version is the one port difference that the comparison accepts, in an ID read alone
+PORT_VERSION_RELEASE := 03
+PORT_VERSION_CURRENT := 04
+PORT_INTENDED := --intended "ID version" 0x000 15:8 0x$(PORT_VERSION_RELEASE) 0x$(PORT_VERSION_CURRENT) --apb-clock pclk
+
+# The release runs take a copy of the testbench whose ID check expects the release's version. The
+# stimulus is unchanged, and the release run's own verdict still counts.
+PORT_RELEASE_TB := $(PORT_RELEASE)/bench/dslash_tile_tb.sv
+PORT_RELEASE_BENCH := $(patsubst tb/dslash_tile_tb.sv,$(PORT_RELEASE_TB),$(BENCH_FILES))
+
 port-compare:
 	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
 		{ echo "port-compare: commit $(RELEASE_1_2_COMMIT) is not in this clone, which needs the history of release 1.2"; exit 1; }
 	@rm -rf $(PORT_COMPARE) && mkdir -p $(PORT_COMPARE)/current $(PORT_RELEASE)/source
 	@git archive $(RELEASE_1_2_COMMIT) design.json rtl models | tar -x -C $(PORT_RELEASE)/source
+	@mkdir -p $(dir $(PORT_RELEASE_TB)) && \
+		sed "s/ID_UPPER = 24'h4453_$(PORT_VERSION_CURRENT);/ID_UPPER = 24'h4453_$(PORT_VERSION_RELEASE);/" \
+		tb/dslash_tile_tb.sv > $(PORT_RELEASE_TB)
+	@test "$$(diff tb/dslash_tile_tb.sv $(PORT_RELEASE_TB) | grep -c '^>')" = 1 || \
+		{ echo "port-compare: no single ID check for version $(PORT_VERSION_CURRENT) in the testbench to set to $(PORT_VERSION_RELEASE)"; exit 1; }
 	@release_files=; \
 	for name in $$(python3 -c "import json; print(' '.join(json.load(open('$(PORT_RELEASE)/source/design.json'))['files']))") \
 		$(SRAM_MODELS); do \
@@ -221,7 +236,7 @@ port-compare:
 	@python3 scripts/port_trace.py --module $(TOP) --scope dslash_tile_tb.dut \
 		--header rtl/$(TOP).sv --header $(PORT_RELEASE)/source/rtl/$(TOP).sv \
 		--current $(PORT_COMPARE)/current --release $(PORT_RELEASE) --summary $(PORT_COMPARE)/summary.txt \
-		--jobs $(PORT_JOBS) $(PORT_TESTS)
+		--jobs $(PORT_JOBS) $(PORT_INTENDED) $(PORT_TESTS)
 
 # a simulation that fails still leaves its log, whose missing BENCH PASS the comparison reports
 .PHONY: port-dumps
@@ -232,7 +247,7 @@ $(PORT_COMPARE)/current/%.vcd:
 
 $(PORT_RELEASE)/%.vcd:
 	@$(if $(PORT_RELEASE_FILES),,$(error port-dumps runs inside make port-compare, which sets PORT_RELEASE_FILES))
-	@-$(call dump_activity,dslash_tile_tb,$@,$*) $(PORT_RELEASE_FILES) $(BENCH_FILES) > $(@:.vcd=.log) 2>&1
+	@-$(call dump_activity,dslash_tile_tb,$@,$*) $(PORT_RELEASE_FILES) $(PORT_RELEASE_BENCH) > $(@:.vcd=.log) 2>&1
 
 clean-flow:
 	rm -rf $(FLOW)

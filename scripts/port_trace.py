@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -17,6 +18,8 @@ VECTOR_LETTERS = frozenset(b"bB")
 REAL_LETTERS = frozenset(b"rR")
 TIME_MARK = ord("#")
 KEYWORD_MARK = ord("$")
+BIT_RANGE = re.compile(r"^(\d+):(\d+)$")
+APB_PORTS = ("apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pready", "apb_prdata")
 
 
 class TraceError(Exception):
@@ -228,12 +231,166 @@ def show(value):
     return value
 
 
-def first_difference(current, release):
+class Intended:
+    def __init__(self, name, address, bits, release, current, clock):
+        self.name = name
+        self.clock = clock
+        try:
+            self.address = int(address, 0)
+            self.release = int(release, 0)
+            self.current = int(current, 0)
+        except ValueError:
+            raise TraceError(f"intended difference {name}: cannot read {address}, {release} or {current} as numbers") from None
+        bounds = BIT_RANGE.match(bits)
+        if bounds is None or int(bounds.group(1)) < int(bounds.group(2)):
+            raise TraceError(f"intended difference {name}: bit range {bits} is not MSB:LSB")
+        self.msb, self.lsb = int(bounds.group(1)), int(bounds.group(2))
+        self.bits = bits
+        field = 1 << (self.msb - self.lsb + 1)
+        if not (0 <= self.release < field and 0 <= self.current < field) or self.release == self.current:
+            raise TraceError(f"intended difference {name}: {release} and {current} must differ and fit bits {bits}")
+
+    def check_ports(self, ports):
+        for name in APB_PORTS + (self.clock,):
+            if name not in ports:
+                raise TraceError(f"intended difference {self.name} needs port {name}, which the header lacks")
+        if self.msb >= ports["apb_prdata"][1]:
+            raise TraceError(f"intended difference {self.name}: bit {self.msb} is beyond apb_prdata")
+        if self.address >= 1 << ports["apb_paddr"][1]:
+            raise TraceError(f"intended difference {self.name}: address {self.address:#x} is beyond apb_paddr")
+
+    def describe(self):
+        return (f"{self.name}, apb_prdata[{self.bits}] {self.release:#04x} -> {self.current:#04x}"
+                f" in reads of {self.address:#05x}")
+
+    def field(self, value):
+        # None where a bit of the field is x or z
+        width = len(value)
+        bits = value[width - 1 - self.msb:width - self.lsb]
+        if bits.strip("01"):
+            return None
+        return int(bits, 2)
+
+    def outside(self, value):
+        width = len(value)
+        return value[:width - 1 - self.msb] + value[width - self.lsb:]
+
+
+class Cursor:
+    # walks a history forward in time
+    def __init__(self, history):
+        self.history = history
+        self.position = -1
+
+    def before(self, time):
+        while self.position + 1 < len(self.history) and self.history[self.position + 1][0] < time:
+            self.position += 1
+        return self.history[self.position][1] if self.position >= 0 else None
+
+    def after(self, time):
+        while self.position + 1 < len(self.history) and self.history[self.position + 1][0] <= time:
+            self.position += 1
+        return self.history[self.position][1] if self.position >= 0 else None
+
+
+def read_windows(trace, intended):
+    # The response register loads at the edge that ends the setup phase and holds the read data through
+    # the access phase and any idle cycles after it, until the next edge with apb_psel high loads it again.
+    # A window therefore runs from the end of the setup phase to that edge, or to the end of the dump.
+    changes = trace["changes"]
+    cursors = [Cursor(changes[name]) for name in APB_PORTS[:5]]
+    edges = [time for index, (time, value) in enumerate(changes[intended.clock]) if index > 0 and value == "1"]
+    windows = []
+    start = None
+    state = "idle"
+    for edge in edges:
+        select, enable, write, address, ready = (cursor.before(edge) for cursor in cursors)
+        is_read = write == "0" and address is not None and not address.strip("01") and int(address, 2) == intended.address
+        if state == "access":
+            if select == "1" and enable == "1" and is_read:
+                if ready == "1":
+                    state = "held"
+                continue
+            windows.append((start, edge))
+            state = "idle"
+        elif state == "held":
+            if select != "1":
+                continue
+            windows.append((start, edge))
+            state = "idle"
+        if select == "1" and enable == "0" and is_read:
+            start = edge
+            state = "access"
+    if state != "idle":
+        windows.append((start, trace["end"]))
+    return windows
+
+
+def joined(windows):
+    # back-to-back reads of the address leave prdata unchanged from one window into the next
+    spans = []
+    for start, end in windows:
+        if spans and spans[-1][1] == start:
+            spans[-1] = (spans[-1][0], end)
+        else:
+            spans.append((start, end))
+    return spans
+
+
+def uncovered(spans, start, end):
+    # first time from start to end that no span covers
+    position = bisect.bisect_right(spans, (start, float("inf"))) - 1
+    if position < 0 or spans[position][1] <= start:
+        return start
+    return spans[position][1] if spans[position][1] < end else None
+
+
+def intended_difference(current, release, intended):
+    # every span in which apb_prdata differs must lie in read windows of both dumps, with the bits
+    # outside the field equal and the field at the release and current values
+    ours = current["changes"]["apb_prdata"]
+    theirs = release["changes"]["apb_prdata"]
+    windows = read_windows(current, intended)
+    spans = (joined(windows), joined(read_windows(release, intended)))
+    end = min(current["end"], release["end"])
+    times = sorted({time for time, _ in ours} | {time for time, _ in theirs})
+    cursors = (Cursor(ours), Cursor(theirs))
+    accepted = []
+    for index, time in enumerate(times):
+        mine, other = (cursor.after(time) for cursor in cursors)
+        if mine == other or time >= end:
+            continue
+        following = times[index + 1] if index + 1 < len(times) else end
+        failure = (time, "apb_prdata", show(mine), show(other))
+        if mine is None or other is None or intended.outside(mine) != intended.outside(other):
+            return failure + (f"outside bits {intended.bits}",), 0, 0
+        if intended.field(other) != intended.release or intended.field(mine) != intended.current:
+            return failure + (f"bits {intended.bits} are not {intended.release:#04x} -> {intended.current:#04x}",), 0, 0
+        outside = [uncovered(side, time, following) for side in spans]
+        if outside != [None, None]:
+            return (min(stray for stray in outside if stray is not None),) + failure[1:] \
+                + (f"bits {intended.bits} outside a read of {intended.address:#05x}",), 0, 0
+        accepted.append((time, following))
+
+    # reads that show the difference
+    reads = 0
+    position = 0
+    for begin, finish in windows:
+        while position < len(accepted) and accepted[position][1] <= begin:
+            position += 1
+        if position < len(accepted) and accepted[position][0] < finish:
+            reads += 1
+    return None, reads, len(windows)
+
+
+def first_difference(current, release, skipped=()):
     if current["timescale"] != release["timescale"]:
         return (None, "timescale", current["timescale"], release["timescale"])
 
     found = None
     for name, ours in current["changes"].items():
+        if name in skipped:
+            continue
         theirs = release["changes"][name]
         index = 0
         while index < len(ours) and index < len(theirs) and ours[index] == theirs[index]:
@@ -272,15 +429,25 @@ def load(path, scope, ports):
         return None, str(error)
 
 
-def judge(ports, current, release):
+def judge(ports, current, release, intended=None):
     changes = sum(len(history) for history in current["changes"].values())
-    difference = first_difference(current, release)
+    if intended is None:
+        difference = first_difference(current, release)
+        note = ""
+    else:
+        difference = first_difference(current, release, skipped={"apb_prdata"})
+        field_difference, reads, total = intended_difference(current, release, intended)
+        if field_difference is not None and (difference is None or difference[0] is None
+                                             or field_difference[0] < difference[0]):
+            difference = field_difference
+        note = f", {intended.name} in {reads} of {total} reads"
     if difference is None:
-        return True, f"{len(ports):5d} {changes:9d}  PASS"
-    time, name, ours, theirs = difference
+        return True, f"{len(ports):5d} {changes:9d}  PASS{note}"
+    time, name, ours, theirs = difference[:4]
+    reason = f" ({difference[4]})" if len(difference) > 4 else ""
     step, unit = TIMESCALE.match(current["timescale"]).groups()
     at = "" if time is None else f" at {time * int(step)} {unit}"
-    return False, f"{len(ports):5d} {changes:9d}  FAIL{at}, {name}: current {ours}, release {theirs}"
+    return False, f"{len(ports):5d} {changes:9d}  FAIL{at}, {name}: current {ours}, release {theirs}{reason}"
 
 
 def main():
@@ -294,6 +461,10 @@ def main():
     parser.add_argument("--release", required=True, help="folder of TEST.vcd and TEST.log of the release RTL")
     parser.add_argument("--summary")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    parser.add_argument("--intended", nargs=5, metavar=("NAME", "ADDRESS", "BITS", "RELEASE", "CURRENT"),
+                        help="the one accepted difference: apb_prdata bits MSB:LSB read from ADDRESS, "
+                             "RELEASE in the release dumps and CURRENT in the current ones")
+    parser.add_argument("--apb-clock", default="pclk", help="clock of the APB ports, for --intended")
     arguments = parser.parse_args()
 
     try:
@@ -304,6 +475,14 @@ def main():
     for path, other in zip(arguments.header[1:], headers[1:]):
         if other != ports:
             sys.exit(f"port_trace: the ports of {path} differ from those of {arguments.header[0]}")
+
+    intended = None
+    if arguments.intended:
+        try:
+            intended = Intended(*arguments.intended, arguments.apb_clock)
+            intended.check_ports(ports)
+        except TraceError as error:
+            sys.exit(f"port_trace: {error}")
 
     folders = {"current": arguments.current, "release": arguments.release}
     results = {}
@@ -330,7 +509,7 @@ def main():
         traces.setdefault(test, []).append(trace)
     for test, (current, release) in traces.items():
         if test not in results:
-            results[test] = judge(ports, current, release)
+            results[test] = judge(ports, current, release, intended)
     results = [results[test] for test in arguments.tests]
 
     width = max(len(test) for test in arguments.tests)
@@ -339,6 +518,8 @@ def main():
     passed = sum(ok for ok, _ in results)
     verdict = "PASS" if passed == len(results) else "FAIL"
     lines.append(f"port-compare {verdict}: {passed} of {len(results)} tests equal at the ports of {arguments.module}")
+    if intended is not None:
+        lines[-1] += f", apart from {intended.describe()}"
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.summary:

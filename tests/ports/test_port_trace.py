@@ -226,3 +226,155 @@ def test_headers_that_differ_stop(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "differ from those of" in result.stderr
+
+
+APB_HEADER = """module tile (
+  input  logic pclk,
+  input  logic apb_psel,
+  input  logic apb_penable,
+  input  logic apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  output logic [31:0] apb_prdata,
+  output logic apb_pready
+);
+endmodule
+"""
+
+APB_DEFINITIONS = """$timescale 1ns $end
+$scope module tb $end
+$scope module dut $end
+$var wire 1 ! pclk $end
+$var wire 1 " apb_psel $end
+$var wire 1 # apb_penable $end
+$var wire 1 $ apb_pwrite $end
+$var wire 12 % apb_paddr [11:0] $end
+$var reg 32 & apb_prdata [31:0] $end
+$var reg 1 ' apb_pready $end
+$upscope $end
+$upscope $end
+$enddefinitions $end
+"""
+
+IDLE = (0, 0, 0, 0x000)
+
+
+def read(address):
+    return [(1, 0, 0, address), (1, 1, 0, address)]
+
+
+def write(address):
+    return [(1, 0, 1, address), (1, 1, 1, address)]
+
+
+# bus of each pclk cycle (psel, penable, pwrite, paddr): a STATUS read, an ID read held over idle
+# cycles, a write, another STATUS read and two ID reads back to back
+BUS = [IDLE, IDLE] + read(0x00C) + read(0x000) + [IDLE, IDLE] + write(0x004) + read(0x00C) + [IDLE] \
+    + read(0x000) + read(0x000) + [IDLE, IDLE]
+STATUS = 0x0000_0305
+
+
+def apb_dump(version=0x03, prdata=None, pready=None):
+    # the slave loads prdata at every edge that samples apb_psel high, and pready stays high
+    data = [0]
+    for select, _, writing, address in BUS[:-1]:
+        value = data[-1]
+        if select:
+            value = 0
+            if not writing and address == 0x000:
+                value = 0x4453_0004 | version << 8
+            if not writing and address == 0x00C:
+                value = STATUS
+        data.append(value)
+    data = {cycle: value for cycle, value in enumerate(data)} | (prdata or {})
+    ready = {cycle: 1 for cycle in range(len(BUS))} | (pready or {})
+
+    lines = ["#0", "$dumpvars", "0!"]
+    previous = None
+    for cycle, (select, enable, writing, address) in enumerate(BUS):
+        values = [f"{select}\"", f"{enable}#", f"{writing}$", f"b{address:b} %", f"b{data[cycle]:b} &", f"{ready[cycle]}'"]
+        if cycle:
+            lines += [f"#{10 * cycle}", "1!"]
+        lines += [value for index, value in enumerate(values) if previous is None or previous[index] != value]
+        if not cycle:
+            lines.append("$end")
+        lines += [f"#{10 * cycle + 5}", "0!"]
+        previous = values
+    lines.append(f"#{10 * len(BUS)}")
+    return APB_DEFINITIONS + "\n".join(lines) + "\n"
+
+
+def run_apb(tmp_path, current, release, intended=("ID version", "0x000", "15:8", "0x03", "0x04"), header=APB_HEADER):
+    write_side(tmp_path / "current", definitions=current, changes="")
+    write_side(tmp_path / "release", definitions=release, changes="")
+    (tmp_path / "tile.sv").write_text(header)
+    options = ["--intended", *intended, "--apb-clock", "pclk"] if intended else []
+    return subprocess.run([sys.executable, str(SCRIPT), "alpha", "--module", "tile", "--scope", "tb.dut",
+                           "--header", str(tmp_path / "tile.sv"), "--header", str(tmp_path / "tile.sv"),
+                           "--current", str(tmp_path / "current"), "--release", str(tmp_path / "release"),
+                           *options], capture_output=True, text=True)
+
+
+def test_intended_version_passes_with_its_count(tmp_path):
+    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result_line(result).endswith("PASS, ID version in 3 of 3 reads")
+    assert "apart from ID version, apb_prdata[15:8] 0x03 -> 0x04 in reads of 0x000" in result.stdout
+
+
+def test_version_fails_without_the_intended_difference(tmp_path):
+    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), intended=None)
+    assert result.returncode == 1
+    assert "FAIL at 50 ns, apb_prdata: current 'h44530404, release 'h44530304" in result_line(result)
+
+
+@pytest.mark.parametrize("cycle, bit", [(5, 16), (6, 7), (8, 8 + 16)])
+def test_other_bit_of_the_read_fails(tmp_path, cycle, bit):
+    word = 0x4453_0404 ^ 1 << bit
+    result = run_apb(tmp_path, apb_dump(version=0x04, prdata={cycle: word}), apb_dump())
+    assert result.returncode == 1
+    assert f"FAIL at {10 * cycle} ns, apb_prdata: current 'h{word:08x}, release 'h44530304 (outside bits 15:8)" \
+        in result_line(result)
+
+
+def test_other_version_value_fails(tmp_path):
+    result = run_apb(tmp_path, apb_dump(version=0x05), apb_dump())
+    assert result.returncode == 1
+    assert "FAIL at 50 ns, apb_prdata: current 'h44530504, release 'h44530304 (bits 15:8 are not 0x03 -> 0x04)" \
+        in result_line(result)
+
+
+@pytest.mark.parametrize("cycle", [3, 9, 1])
+def test_field_outside_an_id_read_fails(tmp_path, cycle):
+    # a STATUS read, the cycle that ends the ID read's hold, and an idle cycle before any transfer
+    word = (0x4453_0004 if cycle == 9 or cycle == 1 else STATUS) & ~0xFF00
+    result = run_apb(tmp_path, apb_dump(version=0x04, prdata={cycle: word | 0x0400}), apb_dump(prdata={cycle: word | 0x0300}))
+    assert result.returncode == 1
+    assert f"FAIL at {10 * cycle} ns, apb_prdata:" in result_line(result)
+    assert "(bits 15:8 outside a read of 0x000)" in result_line(result)
+
+
+@pytest.mark.parametrize("cycle", [5, 7])
+def test_one_cycle_of_pready_fails(tmp_path, cycle):
+    result = run_apb(tmp_path, apb_dump(version=0x04, pready={cycle: 0}), apb_dump())
+    assert result.returncode == 1
+    assert f"FAIL at {10 * cycle} ns, apb_pready: current 0, release 1" in result_line(result)
+
+
+@pytest.mark.parametrize("intended, message", [
+    (("ID version", "0x000", "8:15", "0x03", "0x04"), "bit range 8:15 is not MSB:LSB"),
+    (("ID version", "0x000", "15:8", "0x103", "0x04"), "must differ and fit bits 15:8"),
+    (("ID version", "0x000", "15:8", "0x03", "0x03"), "must differ and fit bits 15:8"),
+    (("ID version", "0x000", "39:32", "0x03", "0x04"), "bit 39 is beyond apb_prdata"),
+    (("ID version", "0x1000", "15:8", "0x03", "0x04"), "address 0x1000 is beyond apb_paddr"),
+    (("ID version", "zero", "15:8", "0x03", "0x04"), "cannot read zero"),
+])
+def test_bad_intended_difference_stops(tmp_path, intended, message):
+    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), intended=intended)
+    assert result.returncode == 1
+    assert message in result.stderr
+
+
+def test_intended_difference_needs_the_apb_ports(tmp_path):
+    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), header=HEADER)
+    assert result.returncode == 1
+    assert "needs port apb_psel" in result.stderr
