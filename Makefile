@@ -205,10 +205,14 @@ PORT_JOBS ?= 4
 PORT_CURRENT_DUMPS := $(PORT_TESTS:%=$(PORT_COMPARE)/current/%.vcd)
 PORT_RELEASE_DUMPS := $(PORT_TESTS:%=$(PORT_RELEASE)/%.vcd)
 
-# the ID version is the one port difference that the comparison accepts, in an ID read alone
+# The ID version is the one port difference that the comparison accepts, in an ID read. Until presetn
+# has passed its synchronizer, the response register also loads the ID word from the idle bus, so the
+# version is accepted there too while the bus addresses 0x000.
 PORT_VERSION_RELEASE := 03
 PORT_VERSION_CURRENT := 04
-PORT_INTENDED := --intended "ID version" 0x000 15:8 0x$(PORT_VERSION_RELEASE) 0x$(PORT_VERSION_CURRENT) --apb-clock pclk
+PORT_RESET_SYNC_STAGES := 3
+PORT_INTENDED := --intended "ID version" 0x000 15:8 0x$(PORT_VERSION_RELEASE) 0x$(PORT_VERSION_CURRENT) \
+	--apb-clock pclk --apb-reset presetn --reset-sync-stages $(PORT_RESET_SYNC_STAGES)
 
 # The release runs take a copy of the testbench whose ID check expects the release's version. The
 # stimulus is unchanged, and the release run's own verdict still counts.

@@ -232,9 +232,13 @@ def show(value):
 
 
 class Intended:
-    def __init__(self, name, address, bits, release, current, clock):
+    def __init__(self, name, address, bits, release, current, clock, reset="presetn", stages=3):
         self.name = name
         self.clock = clock
+        self.reset = reset
+        self.stages = stages
+        if stages < 1:
+            raise TraceError(f"intended difference {name}: a reset synchronizer of {stages} stages")
         try:
             self.address = int(address, 0)
             self.release = int(release, 0)
@@ -251,7 +255,7 @@ class Intended:
             raise TraceError(f"intended difference {name}: {release} and {current} must differ and fit bits {bits}")
 
     def check_ports(self, ports):
-        for name in APB_PORTS + (self.clock,):
+        for name in APB_PORTS + (self.clock, self.reset):
             if name not in ports:
                 raise TraceError(f"intended difference {self.name} needs port {name}, which the header lacks")
         if self.msb >= ports["apb_prdata"][1]:
@@ -261,7 +265,8 @@ class Intended:
 
     def describe(self):
         return (f"{self.name}, apb_prdata[{self.bits}] {self.release:#04x} -> {self.current:#04x}"
-                f" in reads of {self.address:#05x}")
+                f" in reads of {self.address:#05x} and in the {self.clock} cycles before {self.reset}"
+                f" has passed its {self.stages}-stage synchronizer")
 
     def field(self, value):
         # None where a bit of the field is x or z
@@ -293,19 +298,27 @@ class Cursor:
         return self.history[self.position][1] if self.position >= 0 else None
 
 
+def rising_edges(trace, clock):
+    return [time for index, (time, value) in enumerate(trace["changes"][clock]) if index > 0 and value == "1"]
+
+
+def is_id_read(write, address, intended):
+    return write == "0" and address is not None and not address.strip("01") and int(address, 2) == intended.address
+
+
 def read_windows(trace, intended):
     # The response register loads at the edge that ends the setup phase and holds the read data through
     # the access phase and any idle cycles after it, until the next edge with apb_psel high loads it again.
     # A window therefore runs from the end of the setup phase to that edge, or to the end of the dump.
     changes = trace["changes"]
     cursors = [Cursor(changes[name]) for name in APB_PORTS[:5]]
-    edges = [time for index, (time, value) in enumerate(changes[intended.clock]) if index > 0 and value == "1"]
+    edges = rising_edges(trace, intended.clock)
     windows = []
     start = None
     state = "idle"
     for edge in edges:
         select, enable, write, address, ready = (cursor.before(edge) for cursor in cursors)
-        is_read = write == "0" and address is not None and not address.strip("01") and int(address, 2) == intended.address
+        is_read = is_id_read(write, address, intended)
         if state == "access":
             if select == "1" and enable == "1" and is_read:
                 if ready == "1":
@@ -326,15 +339,49 @@ def read_windows(trace, intended):
     return windows
 
 
+def power_up_windows(trace, intended):
+    # The response register has no reset until presetn has passed the synchronizer, which has no
+    # asynchronous clear, and it loads the word at the idle bus's address at every edge until then.
+    # The last such edge is the one at which the synchronizer's last stage takes the first low sample
+    # of presetn. Each of these edges that finds a read of the address on the bus opens a window to the
+    # next edge.
+    changes = trace["changes"]
+    edges = rising_edges(trace, intended.clock)
+    reset = Cursor(changes[intended.reset])
+    first_low = next((index for index, edge in enumerate(edges) if reset.before(edge) == "0"), None)
+    if first_low is None or first_low + intended.stages > len(edges):
+        return []
+    last = first_low + intended.stages - 1
+
+    write, address = Cursor(changes["apb_pwrite"]), Cursor(changes["apb_paddr"])
+    windows = []
+    for index, edge in enumerate(edges[:last + 1]):
+        if is_id_read(write.before(edge), address.before(edge), intended):
+            windows.append((edge, edges[index + 1] if index + 1 < len(edges) else trace["end"]))
+    return windows
+
+
 def joined(windows):
-    # back-to-back reads of the address leave prdata unchanged from one window into the next
+    # back-to-back windows leave prdata unchanged from one into the next
     spans = []
-    for start, end in windows:
-        if spans and spans[-1][1] == start:
-            spans[-1] = (spans[-1][0], end)
+    for start, end in sorted(windows):
+        if spans and spans[-1][1] >= start:
+            spans[-1] = (spans[-1][0], max(spans[-1][1], end))
         else:
             spans.append((start, end))
     return spans
+
+
+def showing(windows, accepted):
+    # windows in which an accepted difference shows
+    count = 0
+    position = 0
+    for begin, finish in windows:
+        while position < len(accepted) and accepted[position][1] <= begin:
+            position += 1
+        if position < len(accepted) and accepted[position][0] < finish:
+            count += 1
+    return count
 
 
 def uncovered(spans, start, end):
@@ -346,12 +393,14 @@ def uncovered(spans, start, end):
 
 
 def intended_difference(current, release, intended):
-    # every span in which apb_prdata differs must lie in read windows of both dumps, with the bits
-    # outside the field equal and the field at the release and current values
+    # every span in which apb_prdata differs must lie in read or power-up windows of both dumps, with
+    # the bits outside the field equal and the field at the release and current values
     ours = current["changes"]["apb_prdata"]
     theirs = release["changes"]["apb_prdata"]
     windows = read_windows(current, intended)
-    spans = (joined(windows), joined(read_windows(release, intended)))
+    power_up = power_up_windows(current, intended)
+    spans = (joined(windows + power_up),
+             joined(read_windows(release, intended) + power_up_windows(release, intended)))
     end = min(current["end"], release["end"])
     times = sorted({time for time, _ in ours} | {time for time, _ in theirs})
     cursors = (Cursor(ours), Cursor(theirs))
@@ -363,24 +412,17 @@ def intended_difference(current, release, intended):
         following = times[index + 1] if index + 1 < len(times) else end
         failure = (time, "apb_prdata", show(mine), show(other))
         if mine is None or other is None or intended.outside(mine) != intended.outside(other):
-            return failure + (f"outside bits {intended.bits}",), 0, 0
+            return failure + (f"outside bits {intended.bits}",), None
         if intended.field(other) != intended.release or intended.field(mine) != intended.current:
-            return failure + (f"bits {intended.bits} are not {intended.release:#04x} -> {intended.current:#04x}",), 0, 0
+            return failure + (f"bits {intended.bits} are not {intended.release:#04x} -> {intended.current:#04x}",), None
         outside = [uncovered(side, time, following) for side in spans]
         if outside != [None, None]:
             return (min(stray for stray in outside if stray is not None),) + failure[1:] \
-                + (f"bits {intended.bits} outside a read of {intended.address:#05x}",), 0, 0
+                + (f"bits {intended.bits} outside a read of {intended.address:#05x}",), None
         accepted.append((time, following))
 
-    # reads that show the difference
-    reads = 0
-    position = 0
-    for begin, finish in windows:
-        while position < len(accepted) and accepted[position][1] <= begin:
-            position += 1
-        if position < len(accepted) and accepted[position][0] < finish:
-            reads += 1
-    return None, reads, len(windows)
+    return None, (f"{intended.name}: {showing(windows, accepted)} of {len(windows)} reads of {intended.address:#05x},"
+                  f" {showing(power_up, accepted)} cycles before the reset synchronizer")
 
 
 def first_difference(current, release, skipped=()):
@@ -436,11 +478,11 @@ def judge(ports, current, release, intended=None):
         note = ""
     else:
         difference = first_difference(current, release, skipped={"apb_prdata"})
-        field_difference, reads, total = intended_difference(current, release, intended)
+        field_difference, counts = intended_difference(current, release, intended)
         if field_difference is not None and (difference is None or difference[0] is None
                                              or field_difference[0] < difference[0]):
             difference = field_difference
-        note = f", {intended.name} in {reads} of {total} reads"
+        note = f", {counts}"
     if difference is None:
         return True, f"{len(ports):5d} {changes:9d}  PASS{note}"
     time, name, ours, theirs = difference[:4]
@@ -465,6 +507,9 @@ def main():
                         help="the one accepted difference: apb_prdata bits MSB:LSB read from ADDRESS, "
                              "RELEASE in the release dumps and CURRENT in the current ones")
     parser.add_argument("--apb-clock", default="pclk", help="clock of the APB ports, for --intended")
+    parser.add_argument("--apb-reset", default="presetn", help="reset of the APB ports, for --intended")
+    parser.add_argument("--reset-sync-stages", type=int, default=3,
+                        help="stages of the APB reset synchronizer, whose output clears the read data")
     arguments = parser.parse_args()
 
     try:
@@ -479,7 +524,8 @@ def main():
     intended = None
     if arguments.intended:
         try:
-            intended = Intended(*arguments.intended, arguments.apb_clock)
+            intended = Intended(*arguments.intended, arguments.apb_clock, arguments.apb_reset,
+                                arguments.reset_sync_stages)
             intended.check_ports(ports)
         except TraceError as error:
             sys.exit(f"port_trace: {error}")

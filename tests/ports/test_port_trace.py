@@ -230,6 +230,7 @@ def test_headers_that_differ_stop(tmp_path):
 
 APB_HEADER = """module tile (
   input  logic pclk,
+  input  logic presetn,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -250,6 +251,7 @@ $var wire 1 $ apb_pwrite $end
 $var wire 12 % apb_paddr [11:0] $end
 $var reg 32 & apb_prdata [31:0] $end
 $var reg 1 ' apb_pready $end
+$var wire 1 ( presetn $end
 $upscope $end
 $upscope $end
 $enddefinitions $end
@@ -273,25 +275,37 @@ BUS = [IDLE, IDLE] + read(0x00C) + read(0x000) + [IDLE, IDLE] + write(0x004) + r
 STATUS = 0x0000_0305
 
 
-def apb_dump(version=0x03, prdata=None, pready=None):
-    # the slave loads prdata at every edge that samples apb_psel high, and pready stays high
+def word(writing, address, version):
+    if not writing and address == 0x000:
+        return 0x4453_0004 | version << 8
+    if not writing and address == 0x00C:
+        return STATUS
+    return 0
+
+
+def apb_dump(version=0x03, prdata=None, pready=None, bus=BUS, reset=0):
+    # The slave loads prdata at every edge that samples apb_psel high, and pready stays high. With presetn
+    # low for the first cycles, prdata loads at every edge until the third synchronizer stage is low, and
+    # clears while that stage stays low.
+    stages = [None] * 3
     data = [0]
-    for select, _, writing, address in BUS[:-1]:
+    for cycle, (select, _, writing, address) in enumerate(bus[:-1]):
+        synchronized = stages[-1]
+        stages = [int(cycle >= reset)] + stages[:-1]
         value = data[-1]
-        if select:
+        if synchronized == 0:
             value = 0
-            if not writing and address == 0x000:
-                value = 0x4453_0004 | version << 8
-            if not writing and address == 0x00C:
-                value = STATUS
+        elif select or (reset and synchronized is None):
+            value = word(writing, address, version)
         data.append(value)
     data = {cycle: value for cycle, value in enumerate(data)} | (prdata or {})
-    ready = {cycle: 1 for cycle in range(len(BUS))} | (pready or {})
+    ready = {cycle: 1 for cycle in range(len(bus))} | (pready or {})
 
     lines = ["#0", "$dumpvars", "0!"]
     previous = None
-    for cycle, (select, enable, writing, address) in enumerate(BUS):
-        values = [f"{select}\"", f"{enable}#", f"{writing}$", f"b{address:b} %", f"b{data[cycle]:b} &", f"{ready[cycle]}'"]
+    for cycle, (select, enable, writing, address) in enumerate(bus):
+        values = [f"{select}\"", f"{enable}#", f"{writing}$", f"b{address:b} %", f"b{data[cycle]:b} &", f"{ready[cycle]}'",
+                  f"{int(cycle >= reset)}("]
         if cycle:
             lines += [f"#{10 * cycle}", "1!"]
         lines += [value for index, value in enumerate(values) if previous is None or previous[index] != value]
@@ -299,15 +313,17 @@ def apb_dump(version=0x03, prdata=None, pready=None):
             lines.append("$end")
         lines += [f"#{10 * cycle + 5}", "0!"]
         previous = values
-    lines.append(f"#{10 * len(BUS)}")
+    lines.append(f"#{10 * len(bus)}")
     return APB_DEFINITIONS + "\n".join(lines) + "\n"
 
 
-def run_apb(tmp_path, current, release, intended=("ID version", "0x000", "15:8", "0x03", "0x04"), header=APB_HEADER):
+def run_apb(tmp_path, current, release, intended=("ID version", "0x000", "15:8", "0x03", "0x04"), header=APB_HEADER,
+            stages="3"):
     write_side(tmp_path / "current", definitions=current, changes="")
     write_side(tmp_path / "release", definitions=release, changes="")
     (tmp_path / "tile.sv").write_text(header)
-    options = ["--intended", *intended, "--apb-clock", "pclk"] if intended else []
+    options = ["--intended", *intended, "--apb-clock", "pclk", "--apb-reset", "presetn",
+               "--reset-sync-stages", stages] if intended else []
     return subprocess.run([sys.executable, str(SCRIPT), "alpha", "--module", "tile", "--scope", "tb.dut",
                            "--header", str(tmp_path / "tile.sv"), "--header", str(tmp_path / "tile.sv"),
                            "--current", str(tmp_path / "current"), "--release", str(tmp_path / "release"),
@@ -317,7 +333,7 @@ def run_apb(tmp_path, current, release, intended=("ID version", "0x000", "15:8",
 def test_intended_version_passes_with_its_count(tmp_path):
     result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump())
     assert result.returncode == 0, result.stdout + result.stderr
-    assert result_line(result).endswith("PASS, ID version in 3 of 3 reads")
+    assert result_line(result).endswith("PASS, ID version: 3 of 3 reads of 0x000, 0 cycles before the reset synchronizer")
     assert "apart from ID version, apb_prdata[15:8] 0x03 -> 0x04 in reads of 0x000" in result.stdout
 
 
@@ -378,3 +394,69 @@ def test_intended_difference_needs_the_apb_ports(tmp_path):
     result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), header=HEADER)
     assert result.returncode == 1
     assert "needs port apb_psel" in result.stderr
+
+
+# presetn is low for the first four cycles, and the bus idles at 0x000 until the synchronized reset
+# has cleared prdata, so that the ID word is loaded at the first three edges
+POWER_UP_BUS = [IDLE] * 6 + BUS
+POWER_UP_RESET = 4
+ID_WORDS = (0x4453_0404, 0x4453_0304)
+
+
+def power_up_dumps(bus=POWER_UP_BUS, cycles=()):
+    # cycles in which both sides still show their own ID word
+    return [apb_dump(version=version, bus=bus, reset=POWER_UP_RESET, prdata={cycle: value for cycle in cycles})
+            for version, value in zip((0x04, 0x03), ID_WORDS)]
+
+
+def test_power_up_version_passes_with_its_count(tmp_path):
+    result = run_apb(tmp_path, *power_up_dumps())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result_line(result).endswith("PASS, ID version: 3 of 3 reads of 0x000, 3 cycles before the reset synchronizer")
+    assert "and in the pclk cycles before presetn has passed its 3-stage synchronizer" in result.stdout
+
+
+def test_power_up_version_fails_with_fewer_stages(tmp_path):
+    result = run_apb(tmp_path, *power_up_dumps(), stages="2")
+    assert result.returncode == 1
+    assert "FAIL at 30 ns, apb_prdata: current 'h44530404, release 'h44530304 (bits 15:8 outside a read of 0x000)" \
+        in result_line(result)
+
+
+def test_power_up_version_after_the_window_fails(tmp_path):
+    result = run_apb(tmp_path, *power_up_dumps(cycles=[4]))
+    assert result.returncode == 1
+    assert "FAIL at 40 ns, apb_prdata: current 'h44530404, release 'h44530304 (bits 15:8 outside a read of 0x000)" \
+        in result_line(result)
+
+
+@pytest.mark.parametrize("cycle, bus", [(1, (0, 0, 0, 0x004)), (2, (0, 0, 1, 0x000)), (3, (0, 0, 0, 0x00C))])
+def test_power_up_version_without_an_id_read_on_the_bus_fails(tmp_path, cycle, bus):
+    # the edge of the cycle loads the word, so it samples the bus of the cycle before
+    power_up_bus = POWER_UP_BUS[:cycle - 1] + [bus] + POWER_UP_BUS[cycle:]
+    result = run_apb(tmp_path, *power_up_dumps(bus=power_up_bus, cycles=[cycle]))
+    assert result.returncode == 1
+    assert f"FAIL at {10 * cycle} ns, apb_prdata: current 'h44530404, release 'h44530304" \
+        " (bits 15:8 outside a read of 0x000)" in result_line(result)
+
+
+def test_power_up_other_bit_fails(tmp_path):
+    _, release = power_up_dumps()
+    word = ID_WORDS[0] ^ 1 << 16
+    current = apb_dump(version=0x04, bus=POWER_UP_BUS, reset=POWER_UP_RESET, prdata={2: word})
+    result = run_apb(tmp_path, current, release)
+    assert result.returncode == 1
+    assert f"FAIL at 20 ns, apb_prdata: current 'h{word:08x}, release 'h44530304 (outside bits 15:8)" in result_line(result)
+
+
+def test_intended_difference_needs_the_apb_reset(tmp_path):
+    header = APB_HEADER.replace("  input  logic presetn,\n", "")
+    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), header=header)
+    assert result.returncode == 1
+    assert "needs port presetn" in result.stderr
+
+
+def test_reset_synchronizer_without_stages_stops(tmp_path):
+    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), stages="0")
+    assert result.returncode == 1
+    assert "a reset synchronizer of 0 stages" in result.stderr
