@@ -81,6 +81,7 @@
       "+test=stalls",
       "+test=backpressure",
       "+test=neighbors",
+      "+test=neighbor_load",
       "+test=sweeps",
       "+test=cases",
       "+test=apb",

@@ -14,6 +14,10 @@ module dslash_tile_tb;
   localparam int SHADOW_AFTER_WRITE_PCLK = 13;
   localparam int SHADOW_AFTER_RESET_PCLK = 40;
   localparam int MAX_ERRORS = 20;
+  localparam int LOOKAHEAD_CYCLES = 16;
+  localparam int LINK_CYCLES = 9;
+  localparam int LOAD_WINDOW_BEFORE = 16;
+  localparam int LOAD_WINDOW_AFTER = 16;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [23:0] ID_UPPER = 24'h4453_04;
@@ -1200,6 +1204,68 @@ module dslash_tile_tb;
       check_status_settled();
     endtask
 
+    // writes that meet the lanes' own load of the entry
+
+    // the entry is the site's neighbor at link 0 and at every later link that the geometry folds onto
+    // it. the interface does not fix the fill and read pipeline, so the write is offered in each cycle
+    // from ahead of the group's load at link 0 until well after its last load of the entry.
+    task neighbor_load_round(logic [15:0] geometry, bit queued, int group);
+      logic [7:0] site;
+      logic [7:0] entry;
+      int rhs;
+      int last_link;
+      int load_first;
+      int load_last;
+      configure(geometry, random_scales(-2, 2));
+      send_sweep();
+      site = random_site();
+      entry = neighbor_site(site, geometry, 0);
+      last_link = 0;
+      for (int l = 1; l < LINK_COUNT; l++)
+        if (neighbor_site(site, geometry, l) == entry)
+          last_link = l;
+      load_first = LOOKAHEAD_CYCLES + ELEMENTS * group + (queued ? site_cycles_expected : 0);
+      load_last = load_first + LINK_CYCLES * last_link;
+
+      // the entry's exponent steps between 30 and 40, above every other neighbor's, so a write that lands
+      // early moves the reference as well as the sums, and every round's site reads the last round's write
+      for (int r = group * lanes; r < (group + 1) * lanes; r++)
+        send_vector(entry, r, vector_word(35));
+      for (int offset = load_first - LOAD_WINDOW_BEFORE; offset <= load_last + LOAD_WINDOW_AFTER; offset += stride) begin
+        send_random_link_set();
+        if (queued) begin
+          send_random_link_set();
+          send_site(random_site());
+        end
+        rhs = group * lanes + offset % lanes;
+        send_site(site);
+        fill_idle();
+        wait_clk(offset);
+        send_vector(entry, rhs, vector_word(30 + 10 * (offset / lanes % 2) + int'($urandom_range(0, 2))));
+      end
+      send_random_link_set();
+      send_site(site);
+      fill_idle();
+      wait_drained(20000);
+    endtask
+
+    task run_neighbor_load();
+      bring_up();
+      read_id(1'b0);
+      configure(GEOMETRY_DEFAULT, SCALES_DEFAULT);
+      send_sweep();
+      load_window(-10, 10);
+
+      // the first and the last group of a site on an idle pipeline, where the first group runs its
+      // look-ahead alone
+      neighbor_load_round(16'h2222, 1'b0, 0);
+      neighbor_load_round(16'h2222, 1'b0, RHS_COUNT / lanes - 1);
+
+      // a site behind another, whose look-ahead overlaps the first site's last group
+      neighbor_load_round(16'h2221, 1'b1, 0);
+      check_status_settled();
+    endtask
+
     // sweep starts with sites in flight
 
     task run_sweeps();
@@ -1759,6 +1825,7 @@ module dslash_tile_tb;
         "stalls": run_stalls();
         "backpressure": run_backpressure();
         "neighbors": run_neighbors();
+        "neighbor_load": run_neighbor_load();
         "sweeps": run_sweeps();
         "cases": run_cases();
         "apb": run_apb();
