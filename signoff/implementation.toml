@@ -81,6 +81,10 @@ fails = "bench"
 patch = "tests/faults/misaligned_write_taken.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/neighbor_wait_one_entry.patch"
+fails = "bench"
+
 # committed hand-off views, refreshed from the ones just built by make update-views
 [[rebuilt]]
 committed = "views/dslash_tile.lef"
