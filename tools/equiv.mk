@@ -21,3 +21,17 @@ prove_equivalence = ( \
 
 # verdict lines of a log of prove_equivalence
 equivalence_verdicts = grep -h "Verdict" $(1)
+
+# the second step alone, on a placed netlist with a planted fault: $(call refute_function_step,SYNTH_DIR,PLACED_NETLIST,WORK_DIR,REGISTER_FILE)
+# it passes only on the checker's own non-equivalence (exit 1 and its verdict line) with every difference at the
+# register named in REGISTER_FILE, so that a pass, no answer within the budget, a refused input or a crash fails
+refute_function_step = ( \
+	register=$$(cat $(4)) && work=$$(realpath -m $(3)) && rm -rf $$work && mkdir -p $$work/inputs && \
+	python3 tools/equiv_job.py --job function --synthesis $(1)/$(TOP).v --placed $(2) \
+		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(THREADS) $$work $(EQUIV_LIBS) && \
+	cd $$work || exit 1; \
+	status=0; $(EQUIV) --config function.yaml || status=$$?; \
+	grep -h "Found difference for PO" function.log > differences.txt; \
+	test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" function.log && \
+		test -s differences.txt && ! grep -v -F "PO: $$register:" differences.txt || \
+		{ echo "refute_function_step: the checker ended with exit $$status, not with a difference at $$register alone"; exit 1; } )

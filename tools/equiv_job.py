@@ -93,30 +93,35 @@ def main():
     parser = argparse.ArgumentParser(description="Write the inputs and the jobs of the equivalence checks.")
     parser.add_argument("--synthesis", type=Path, required=True, help="synthesized netlist")
     parser.add_argument("--placed", type=Path, required=True, help="placed netlist")
-    parser.add_argument("--stages", type=Path, required=True, help="stages folder of the synthesis run")
+    parser.add_argument("--stages", type=Path, help="stages folder of the synthesis run, for the first job")
     parser.add_argument("--remove-port", action="append", default=[], help="output left out of the netlists")
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("work", type=Path, help="working folder, holding inputs/reference.v already")
+    parser.add_argument("--job", action="append", choices=[job[0] for job in JOBS],
+                        help="job to write, every job if none is named")
+    parser.add_argument("work", type=Path, help="working folder, holding inputs/reference.v already for the first job")
     parser.add_argument("libraries", type=Path, nargs="+")
     args = parser.parse_args()
 
+    jobs = [job for job in JOBS if not args.job or job[0] in args.job]
+    first_job = jobs[0][0] == "synthesis"
     inputs = args.work / "inputs"
-    if not (inputs / "reference.v").exists():
+    if first_job and not (inputs / "reference.v").exists():
         sys.exit(f"equiv_job: {inputs / 'reference.v'} is missing")
-    if not (args.stages / "hints.lec").exists():
-        sys.exit(f"equiv_job: {args.stages} holds no hints.lec")
+    if first_job and not (args.stages and (args.stages / "hints.lec").exists()):
+        sys.exit("equiv_job: the first job needs a stages folder that holds hints.lec")
 
     # netlists and stages
     (inputs / "synthesis.v").write_text(without_ports(args.synthesis, args.remove_port))
     placed = without_ports(args.placed, args.remove_port)
     (inputs / "placed.v").write_text(placed)
     (inputs / "function.v").write_text(without_clock_muxes(placed))
-    shutil.copytree(args.stages, inputs / "stages", dirs_exist_ok=True)
+    if first_job:
+        shutil.copytree(args.stages, inputs / "stages", dirs_exist_ok=True)
 
     # jobs
     design = json.loads(args.design.read_text())
-    for name, golden, candidate, keys in JOBS:
+    for name, golden, candidate, keys in jobs:
         lines = [
             "input_paths:",
             f"  - {quoted(f'inputs/{file}' for file in golden)}",
