@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: mutant-probe equiv check-scan early test-model test-power test-slack test-ports function ci signoff final-checks route-report drc-draws
+.PHONY: mutant-probe equiv equiv-fault check-scan early test-model test-power test-slack test-ports function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -264,6 +264,18 @@ equiv: $(PLACED_NETLIST)
 	@$(call run_stage,$(call prove_equivalence,$(FLOW)/synth,$(PLACED_NETLIST),$(FLOW)/equiv),equiv)
 	@$(call equivalence_verdicts,$(LOGS)/equiv.log)
 
+# the second equivalence step must refuse a placed netlist in which one register of the output stage has moved to a clock gate
+# with another enable, because it alone compares the layout's function with synthesis
+EQUIV_FAULT := $(FLOW)/equiv_fault
+EQUIV_FAULT_SCOPE := u_output
+
+equiv-fault: $(PLACED_NETLIST)
+	@mkdir -p $(EQUIV_FAULT)
+	@python3 tests/faults/move_gated_register.py --scope $(EQUIV_FAULT_SCOPE) --moved $(EQUIV_FAULT)/register.txt \
+		$(PLACED_NETLIST) $(EQUIV_FAULT)/place.v
+	@$(call run_stage,$(call refute_function_step,$(FLOW)/synth,$(EQUIV_FAULT)/place.v,$(EQUIV_FAULT)/work,$(EQUIV_FAULT)/register.txt),equiv-fault)
+	@$(call equivalence_verdicts,$(LOGS)/equiv-fault.log)
+
 check-scan: $(PLACED_NETLIST)
 	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(PLACED_NETLIST) $(SCAN_CHECK_OPTIONS)
 
@@ -337,5 +349,6 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) reset-sim
 	$(MAKE) equiv
+	$(MAKE) equiv-fault
 	$(MAKE) early
 	$(MAKE) function
