@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: mutant-probe equiv equiv-fault check-scan early test-model test-power test-slack test-ports function ci signoff final-checks route-report drc-draws
+.PHONY: mutant-probe equiv equiv-fault check-scan early test-model test-power test-drc test-slack test-ports function ci signoff final-checks route-report drc-draws
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -131,11 +131,15 @@ signoff: $(RELEASE_1_2_STAMP) $(FINAL)/dslash_tile.gds $(NETLIST)
 
 # drc draws for the release
 # a drc run checks a fifth of the die's windows, so the release takes several seeds side by side, THREADS cores each, and counts
-# the windows they cover together, with the draw of the last sign-off run as seed 0
+# the windows they cover together, with the draw of the last sign-off run as seed 0, and the share of the final
+# DEF's wiring and cells inside them
 SEEDS ?= 1 2 3 4 5
 DRC_DRAWS := build/signoff/drc_draws
+DRC_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeram_256x64.lef)
 
-drc-draws: $(FINAL)/dslash_tile.gds
+drc-draws: $(FINAL)/dslash_tile.gds $(FINAL)/dslash_tile.def
 	@mkdir -p build/signoff; \
 	for seed in $(SEEDS); do \
 		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out build/signoff/drc_seed_$$seed \
@@ -145,7 +149,8 @@ drc-draws: $(FINAL)/dslash_tile.gds
 	for seed in $(SEEDS); do \
 		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
 	done; \
-	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --out $(DRC_DRAWS).txt --rst $(DRC_DRAWS).rst \
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --def $(FINAL)/dslash_tile.def \
+		--lef $(DRC_LEFS) --out $(DRC_DRAWS).txt --rst $(DRC_DRAWS).rst \
 		$(if $(wildcard build/signoff/dslash_tile/report.json),0=build/signoff/dslash_tile) \
 		$(foreach seed,$(SEEDS),$(seed)=build/signoff/drc_seed_$(seed))
 
@@ -315,6 +320,9 @@ test-model:
 test-power:
 	python3 -m pytest -q tests/power
 
+test-drc:
+	python3 -m pytest -q tests/drc
+
 test-slack:
 	python3 -m pytest -q tests/slack
 
@@ -341,6 +349,7 @@ function:
 ci:
 	$(MAKE) test-model
 	$(MAKE) test-power
+	$(MAKE) test-drc
 	$(MAKE) mutant-probe
 	$(MAKE) test-slack
 	$(MAKE) test-ports
