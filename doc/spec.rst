@@ -5,7 +5,7 @@ The tile applies the HISQ staggered Dirac operator to one lattice site for
 twelve right-hand sides (RHS) at once, so that each link set fetched from HBM
 serves twelve vectors. The accelerator carries 64 tiles. Each tile is built in
 ASAP7 at 1.0 GHz as one flat level named ``dslash_tile``, with fourteen SRAM
-macros and about 56,000 placed instances. The ports, the registers and the
+macros and about 53,000 placed instances. The ports, the registers and the
 computation bit for bit are defined in the Tile interface. This document
 describes how the tile is built.
 
@@ -113,7 +113,8 @@ Units
        and a 2-to-1 stage at the lanes
    * - ``mac_lane`` (LANES copies)
      - Double-buffered vector register, component select, complex multiply in
-       two stages, alignment shift, six 48-bit accumulators, reference,
+       two stages, alignment shift, six 48-bit accumulators on one complex
+       adder, reference,
        snapshot of the sums
    * - ``output_stage``
      - Renormalizer taking one lane snapshot per cycle, output FIFO of
@@ -166,9 +167,9 @@ register while the first half is in use.
        arithmetically and negated for backward links.
    * - C
      - Accumulator i loads the term at element (i, 0) of link 0 of the group
-       and adds it otherwise. This add is the only one-cycle loop. The term
-       reaches the adder of row i only in that row's cycle and is 0 at the
-       other two, so the adders of the idle rows do not switch.
+       and adds it otherwise. One adder serves the three rows. It reads the
+       accumulator of the row in its cycle and writes the sum back to it, and
+       it adds the term to 0 for a load. This add is the only one-cycle loop.
 
 The banks serve the running group one cycle in nine. In a second fixed cycle of
 each nine-cycle link period they serve a look-ahead read of the same link's
@@ -849,19 +850,39 @@ LANES = 3, so LANES = 4 is used and a site takes 432 cycles. The clock tree,
 hold buffers and repair add to the count after placement. The run record
 "Choice of LANES" gives the runs and their commits.
 
-The requirement's estimate of about 53,000 placed instances is therefore
-corrected to the count measured at LANES = 4 after routing. Run G, the layout
-rebuilt from the committed scripts, has 56,067, which is 6% above the
-estimate, because the clock tree, the scan multiplexers and the hold and
-repair buffers come on top of the 52,541 placed cells. LANES = 3 would land
-about as far below the estimate, and LANES is the only sizing parameter, so
-the design is neither padded nor cut. The planned size is 56,000 placed
-instances, and the final layout must lie within 5% of it. The power-recovery
-layout (run Y) has 56,075, since its clock gates, held adders and smaller
-clock tree roughly cancel in count.
+The placed-instance count follows the design, and each change that moved it
+is given below with its reason. The planned size is the requirement's 53,000
+placed instances, and the final layout must lie within 5% of it (50,350 to
+55,650).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Layout
+     - Placed instances
+     - Change and reason
+   * - Run G, release 1.0
+     - 56,067
+     - The clock tree, the scan multiplexers and the hold and repair buffers
+       come on top of the 52,541 cells placed at LANES = 4. The plan was
+       corrected to 56,000 within 5% for this layout and its metal-only
+       successors.
+   * - Run Y, power recovery
+     - 56,075
+     - Clock gates of synthesis, held adders of the idle rows and a smaller
+       clock tree roughly cancel in count.
+   * - Run AB, release 1.3
+     - 52,690
+     - One adder serves the three accumulator rows of a lane. The two other
+       adders of each lane only repeated its work, so removing them (about
+       3,400 cells in all) cuts no function and saves power.
+
+LANES = 3 would land near 43,000, so LANES = 4 stays. A count is never a
+reason to keep redundant logic or to add any.
 
 Spare cells (Floorplan, section Spare cells) are physical insurance like taps
-and fill, not function, so they are counted apart. The 56,000 within 5% is
+and fill, not function, so they are counted apart. The 53,000 within 5% is
 the count of the function's placed instances, spares aside, and the SLVT and
 hold buffer shares are taken over the function's cells alone. The spares'
 area does count in the utilization over the L, to which it adds about 0.2

@@ -362,8 +362,27 @@ module mac_lane
   end
 
   // stage c accumulate
+  // one adder serves the three rows: it reads the row that c_enable selects and writes the sum back to it
   logic signed [SUM_WIDTH-1:0] sum_re [3];
   logic signed [SUM_WIDTH-1:0] sum_im [3];
+  logic signed [SUM_WIDTH-1:0] addend_re;
+  logic signed [SUM_WIDTH-1:0] addend_im;
+  logic signed [SUM_WIDTH-1:0] next_re;
+  logic signed [SUM_WIDTH-1:0] next_im;
+
+  always_comb begin
+    addend_re = '0;
+    addend_im = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (c_enable[i] && !c_load) begin
+        addend_re |= sum_re[i];
+        addend_im |= sum_im[i];
+      end
+    end
+  end
+
+  assign next_re = addend_re + term_re;
+  assign next_im = addend_im + term_im;
 
   for (genvar i = 0; i < 3; i++) begin : g_row
     logic sum_gclk;
@@ -377,16 +396,9 @@ module mac_lane
       .gclk(sum_gclk)
     );
 
-    // the term reaches a row's adder only in that row's cycle, so the adders of the two idle rows hold still
-    logic signed [SUM_WIDTH-1:0] row_term_re;
-    logic signed [SUM_WIDTH-1:0] row_term_im;
-
-    assign row_term_re = c_enable[i] ? term_re : '0;
-    assign row_term_im = c_enable[i] ? term_im : '0;
-
     always_ff @(posedge sum_gclk) begin
-      re <= c_load ? term_re : re + row_term_re;
-      im <= c_load ? term_im : im + row_term_im;
+      re <= next_re;
+      im <= next_im;
     end
 
     assign sum_re[i] = re;
