@@ -470,7 +470,7 @@ write, at every offset (see the refused cases below).
    LINK_SCALE. From release 1.2 every transfer with ``apb_paddr[1:0]`` other
    than 00 is refused: ``apb_pslverr`` high, ``apb_prdata`` 0, and no effect on
    any register or on the configuration handshake. Aligned transfers are
-   unchanged. The ID version field reads 0x03. The change is made in the metal
+   unchanged. Release 1.2 reads version 0x03. The change is made in the metal
    layers of the release 1.1 layout.
 
 .. list-table::
@@ -485,7 +485,7 @@ write, at every offset (see the refused cases below).
    * - 0x000
      - ID
      - RO
-     - 0x4453_03LL
+     - 0x4453_04LL
      - [31:16] 0x4453, [15:8] version, [7:0] LANES
    * - 0x004
      - GEOMETRY
@@ -522,6 +522,9 @@ that changes the layout.
    * - 1.2, a metal-only change of 1.1
      - 0x03
      - The same tie cells, bit 0 rewired from its low to its high cell
+   * - 1.3, an all-layer layout of the 1.2 function with lower power
+     - 0x04
+     - The same tie cells, placed anew with the layout
 
 Each version bit has a high and a low tie cell beside the APB registers
 (``u_apb.u_version.g_bit[N].u_high`` and ``u_low``), and only the cell of the
