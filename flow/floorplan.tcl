@@ -31,9 +31,12 @@ set utilization 0.53
 # taps take one 0.108 um wide cell for every 25 um of row
 set tap_share [expr {0.108 / 25.0}]
 set l_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization - $tap_share)}]
-set height [expr {sqrt($l_area / (1.3 * (1.0 - 0.35 * 0.40)))}]
+set sized_height [expr {sqrt($l_area / (1.3 * (1.0 - 0.35 * 0.40)))}]
 # heights snap to 2.16 um, a common multiple of the 0.27 um rows and the 0.048 um M4 tracks that the macro pins sit on
-set height [expr {round($height / 2.16) * 2.16}]
+set sized_height [expr {round($sized_height / 2.16) * 2.16}]
+
+# the outline is frozen at the release 1.1 netlist's size, and a smaller netlist keeps it
+set height 207.36
 set width [expr {round(1.3 * $height / 0.432) * 0.432}]
 set notch_width [expr {round(0.35 * $width / 0.432) * 0.432}]
 set notch_height [expr {round(0.40 * $height / 2.16) * 2.16}]
@@ -50,6 +53,7 @@ set die [list 0 0 [expr {$x1 + $margin}] 0 [expr {$x1 + $margin}] [expr {$yn + $
     [expr {$xn + $margin}] [expr {$yn + $margin}] [expr {$xn + $margin}] [expr {$y1 + $margin}] 0 [expr {$y1 + $margin}]]
 
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
+puts [format "floorplan: the netlist alone would size the L core %.2f um high, and it is %.2f um" $sized_height $height]
 puts [format "floorplan: L core %.2f x %.2f um, notch %.2f x %.2f um, area %.0f um2" \
     $width $height $notch_width $notch_height [expr {$width * $height - $notch_width * $notch_height}]]
 puts "floorplan: die polygon [lmap v $die { format %.3f $v }]"
