@@ -159,7 +159,7 @@ Power
 The functional peak is the full twelve-RHS batch on random data, and the shift
 peak is shifting random patterns. The static drop is judged at SS, 0.63 V, at
 the peak power of each mode, against 2.4% per rail (3% at 1.25 times the
-peak). The figures below are those of run Y, the power-recovery layout, and
+peak). The figures below are those of run AC, the release 1.3 layout, and
 the maps are drawn by ``make ir-maps`` from the voltage files of its two
 sign-off runs, with both rails on one colour scale, the bump feed points and
 the worst point marked. Release 1.2 drew 27.8 mW in ``func`` (16.4 mW of it in
@@ -174,19 +174,19 @@ the standard cells) and 7.1 mW in ``shift`` (record "Release 1.2").
      - VDD worst drop
      - VSS worst drop
    * - ``func``
-     - 25.8 mW (11.4 mW of it macros, 14.3 mW standard cells, 2.0 mW
+     - 25.7 mW (11.4 mW of it macros, 14.3 mW standard cells, 2.0 mW
        leakage)
-     - 5.58 mV (0.89%) at (116.8, 104.5) um
-     - 5.86 mV (0.93%) at (117.0, 106.9) um, a delay buffer of link buffer
-       1's clock entry
+     - 5.38 mV (0.85%) at (117.0, 75.3) um, a clock leaf buffer
+     - 6.12 mV (0.97%) at (80.5, 65.3) um, an inverter of lane 0's
+       alignment stage
    * - ``shift``
-     - 6.9 mW (2.8 mW of it macros)
-     - 1.22 mV (0.19%) at (146.3, 134.7) um, a clock leaf buffer
-     - 1.26 mV (0.20%) at (161.3, 108.5) um, a clock buffer of group 3
+     - 6.7 mW (2.8 mW of it macros)
+     - 1.24 mV (0.20%) at (225.9, 116.9) um, a clock leaf buffer
+     - 1.29 mV (0.21%) at (167.1, 105.8) um, a clock buffer of group 3
 
 The power window of ``func`` runs from 3,903 to 11,679 ns of the workload,
 all twelve RHS computing, and that of ``shift`` from 3,943 to 6,943 ns of
-shifting random patterns. The drop is at most 0.93% against the limit of
+shifting random patterns. The drop is at most 0.97% against the limit of
 2.4%. The macro power is the specification's figure for each macro access,
 added to the Liberty's (specification, section Power grid and IR drop), so
 the figures are estimates.
@@ -333,9 +333,9 @@ that the constraints give. A port under set_max_delay is compared with the
 ordinary check against its capturing register, as in the model. The check
 also fails on a missing view, a port it cannot find, a line it cannot parse,
 a lost exception reason and a port budget that differs from the
-specification's. On the views of run Y (the power-recovery layout) every
+specification's. On the views of run AC (the release 1.3 layout) every
 port sat at its DEF pin, and the largest difference between a model and the
-flat timing was 1.11 ps (``shift`` and ``capture`` at SS).
+flat timing was 1.10 ps (``shift`` and ``capture`` at SS, ``scan_out[10]``).
 
 Any figure on a path through the SRAM macros rests on their typical-only
 Liberty and is an estimate.

@@ -928,6 +928,10 @@ the RTL, and its scoreboard is checked against the model on committed cases.
      - Fill back-pressure and LINK beats back to back
    * - neighbors
      - Writes to every neighbor of a site in flight, in each cycle of the site
+   * - neighbor_load
+     - A VECTOR write to a site's link-0 neighbor offered in each cycle from
+       before to after the lanes' loads of that entry, on an idle pipeline
+       and behind a queued site
    * - sweeps
      - SWEEP while sites are in flight, with new geometry and scales
    * - cases

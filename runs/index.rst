@@ -289,3 +289,36 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 26,108
      - Power recovery
+   * - AA
+     - ``e416268``
+     - version 0x04 alone, ``make gds`` at 6 and 8 threads (same DEF),
+       power and timing checks
+     - +33.6
+     - 0
+     - +11.8 (FF)
+     - not read
+     - not judged
+     - 26,125
+     - Release 1.3
+   * - AB
+     - ``38b9d04``
+     - AA with the shared accumulate adder, in an L one step smaller,
+       power and timing checks
+     - +34.1
+     - 0
+     - +13.1 (FF)
+     - not read
+     - not judged
+     - not read
+     - Release 1.3
+   * - AC
+     - ``dd6b97d``
+     - AB in the frozen outline (``make gds THREADS=8``), views, both
+       sign-off runs whole with ``--record``, final checks, drc draws
+     - +42.4
+     - 0
+     - +14.4 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,647
+     - Release 1.3
