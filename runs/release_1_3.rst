@@ -259,8 +259,8 @@ the utilization is 53.25% against the specification's 53%, inside the
 floorplan check's 2 points. Every target is met, so the change is in this
 release.
 
-Findings of the power recovery's review
----------------------------------------
+Items left open by the power recovery
+-------------------------------------
 
 Clock gates in the second equivalence step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,12 +270,11 @@ enables. ``make equiv-fault`` (in ``make ci``) copies the placed netlist, moves
 one register of the output stage to another clock gate on the same clock net
 whose enable differs (``tests/faults/move_gated_register.py``, chosen by
 structure, not by name), and passes only if that step then reports the moved
-register as not equivalent. On the build of commit ``5338d55`` it moved
-``u_output.pick_rhs[0]`` from the gate of its own enable to the gate of
-``pick_site``, which opens only on ``snap_valid``, and the step answered::
-
-    Found difference for PO: u_output.pick_rhs[0]$_DFFE_PP_:data (index 0)
-    Verdict: NOT-EQUIVALENT (exit 1)
+register as not equivalent. On the release commit's build (``169868e``) it
+moved ``u_output.pick_rhs[0]`` from the gate of its own enable to the gate
+of ``pick_site``, which opens only on ``snap_valid``, and the step reported
+that register alone as not equivalent, as it had on commit ``1b6381d`` before
+the shared adder (the tools page gives the log lines).
 
 The neighbors test fails at gate level on that netlist (the right-hand-side
 index of the results is wrong), so the difference is real. The first step
