@@ -872,8 +872,8 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
      - 56,075
      - Clock gates of synthesis, held adders of the idle rows and a smaller
        clock tree roughly cancel in count.
-   * - Run AB, release 1.3
-     - 52,690
+   * - Run AC, release 1.3
+     - 52,074
      - One adder serves the three accumulator rows of a lane. The two other
        adders of each lane only repeated its work, so removing them (about
        3,400 cells in all) cuts no function and saves power.
