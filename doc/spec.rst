@@ -866,8 +866,8 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
      - 56,067
      - The clock tree, the scan multiplexers and the hold and repair buffers
        come on top of the 52,541 cells placed at LANES = 4. The plan was
-       corrected to 56,000 within 5% for this layout and its metal-only
-       successors.
+       corrected to 56,000 within 5% for this layout and releases 1.1 and
+       1.2.
    * - Run Y, power recovery
      - 56,075
      - Clock gates of synthesis, held adders of the idle rows and a smaller
@@ -875,8 +875,9 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
    * - Run AC, release 1.3
      - 52,074
      - One adder serves the three accumulator rows of a lane. The two other
-       adders of each lane only repeated its work, so removing them (about
-       3,400 cells in all) cuts no function and saves power.
+       adders of each lane only repeated its work, so removing them cuts no
+       function and saves power. The same rebuild without the change (run
+       AA) has 56,467, so the change removes about 4,400.
 
 LANES = 3 would land near 43,000, so LANES = 4 stays. A count is never a
 reason to keep redundant logic or to add any.
