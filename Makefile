@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: mutant-probe equiv equiv-fault check-scan early test-model test-power test-drc test-slack test-ports function ci signoff final-checks route-report drc-draws
+.PHONY: mutant-probe equiv equiv-fault check-scan early test-model test-power test-drc test-slack test-ports function ci signoff final-checks route-report drc-draws drc-table
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -148,7 +148,11 @@ drc-draws: $(FINAL)/dslash_tile.gds $(FINAL)/dslash_tile.def
 	wait; \
 	for seed in $(SEEDS); do \
 		echo "seed $$seed: $$(tail -1 build/signoff/drc_seed_$$seed.log)"; \
-	done; \
+	done
+	@$(MAKE) --no-print-directory drc-table SEEDS="$(SEEDS)"
+
+# the table alone, from draws already run (for seeds run one by one at other times)
+drc-table: $(FINAL)/dslash_tile.gds $(FINAL)/dslash_tile.def
 	$(KLAYOUT_PYTHON) scripts/drc_draws.py --gds $(FINAL)/dslash_tile.gds --def $(FINAL)/dslash_tile.def \
 		--lef $(DRC_LEFS) --out $(DRC_DRAWS).txt --rst $(DRC_DRAWS).rst \
 		$(if $(wildcard build/signoff/dslash_tile/report.json),0=build/signoff/dslash_tile) \
