@@ -301,7 +301,9 @@ Tried and dropped
      - 0.47 mW below S and 0.76 mW below X, but the shared adder removed
        some 3,300 cells, and the layouts have 52,502 and 51,638 placed
        instances, below the specification's 56,000 within 5% (section
-       Size).
+       Size). The count was no reason to keep redundant logic, and
+       release 1.3 takes the change on its measured power, timing and
+       utilization (record "Release 1.3").
    * - The router's own pricing of the workload's power in placement and
        repair, fed with the dump of the workload's ports, in the place,
        tree, route and ECO stages (tools page; run U)

@@ -36,11 +36,22 @@ Runs
      - AB in the frozen outline (``flow/floorplan.tcl`` keeps release 1.1's
        core height), ``make gds THREADS=8``, ``make update-views``, both
        configurations whole with ``--record`` (``-j 14``), ``make
-       final-checks``, the drc check with seeds 1 to 12
+       final-checks``, the drc check with seeds 1 to 12 (``make
+       drc-table``)
+   * - AD
+     - ``169868e``
+     - Both configurations with ``--release`` on run AC's layout, one after
+       the other (``-j 8``), while the commits up to ``7001c6f`` changed
+       documents alone
+   * - AE
+     - ``a1691a8``
+     - ``make signoff THREADS=8`` from a clean checkout with the lock beside
+       it
 
-Runs AD (both configurations with ``--release``) and AE (``make signoff
-THREADS=8`` from a clean checkout with the lock beside it) judge the release
-commit, which builds run AC's layout.
+Release 1.3 is commit ``a1691a8``. It builds run AC's layout and differs from
+``7001c6f`` only in a test of the reference model, which CI caught holding
+the ID read to version 0x03 (CI passed on ``a1691a8`` in 495 s, ``.ci/run``
+with an empty HOME at 4 threads).
 
 Run AC signed off both configurations whole, one after the other, with
 ``--record`` (``-j 14``, 14 minutes each)::
@@ -58,6 +69,36 @@ within 5%, SLVT 3.8%, hold buffers 2.27% of the cell area, shift edges at
 least 2.42 ns apart), the router's reports (0 defects, the 572 notch-edge pin
 markers), the spare groups (53 groups of 901 cells, every register within
 25.6 um) and the bump sources.
+
+Run AD judged the same layout with ``--release``, which leaves nothing open
+and compares the figures with ``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dslash_tile: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dslash_tile-shift: 32 passed; not applicable: antenna, levels
+
+Each report gives release true and no check left unrun, and both read the
+final DEF with sha256 ``2a112922132f...``.
+
+Run AE cloned commit ``a1691a8`` with the lock beside it and ran ``make
+signoff THREADS=8`` in 60 minutes (3,610 s). It rebuilt release 1.1 from its
+commit in 393 s and release 1.2 in 96 s, each final DEF equal to its
+release's (sha256 ``fed5b6c25ff5...`` and ``caf9d5582173...``), and built run
+AC's layout again, its final DEF byte-identical (``2a112922132f...``). Both
+configurations passed with the lock and record checks applicable, with the
+same figures as run AC, and every final check passed::
+
+    base: final DEF equal to release 1.1's (sha256 fed5b6c25ff5c0e0e936903a8f28f9c3ee23514d072645b929d0ebd30f68db8d)
+    metal-eco: final DEF equal to release 1.2's (sha256 caf9d558217358b2352d97cf59089cfb9f418bd7dcbf4ac26e0a5d39690d2fa0)
+    SIGNOFF PASS dslash_tile: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dslash_tile-shift: 32 passed; not applicable: antenna, levels
+    check_floorplan: pass
+    scan simulation PASS: 24 chains, 8692 flops, longest chain 365
+    reset simulation PASS
+    check_targets: pass
+    route_report: 0 defects, 572 boundary pin markers
+    spares: pass
+    make signoff exit 0 in 3610 s
 
 Figures
 -------
@@ -358,6 +399,70 @@ four at a time)::
 
 Release 1.2's RTL runs with this tree's testbench, its ID check set to 0x03.
 
+drc coverage
+------------
+
+Sign-off's drc check judges a draw of 124 of the die's 616 windows in a run.
+Run AC's whole sign-off run (seed 0) and seeds 1 to 12, each run at one
+thread with the command that ``make drc-draws`` gives and tabulated by
+``make drc-table SEEDS="1 2 ... 12"``,
+judged 345 of the 544 windows that hold layout, with no marker beyond the
+rules that stock blocks break too. Those windows hold 86.5% of the signal and
+clock wiring and 99.1% of the standard-cell area, fill and taps aside. Each
+seed from the ninth on added at most 1.2% of the wiring. The 199 windows never
+drawn hold 71.1 mm of signal wiring (13.5% of 525.2 mm), 0.5 mm of clock
+wiring and 61 um2 of standard cells. Of them, 40 lie inside macros (19.3 mm
+of wiring over the macros), 47 on a macro's edge (19.3 mm), 43 on the die or
+notch edge, 17 in channels between macros, and 52 among standard cells
+(18.6 mm and 37 um2). The tables below are ``scripts/drc_draws.py``'s
+output.
+
+.. written by scripts/drc_draws.py, do not edit
+
+.. table:: drc draws on ``build/flow/final/dslash_tile.gds`` (sha256 cb13cba3f67a3312), 616 windows of 9.782 x 9.622 um, 544 of them holding layout
+
+   ====  =====  ======  =====  ===  ======  =====  =====  ========  =========  ==========  ===========  =============================
+   seed  drawn  layout  empty  new  judged  stock  union  new_wire  new_cells  union_wire  union_cells  run
+   ====  =====  ======  =====  ===  ======  =====  =====  ========  =========  ==========  ===========  =============================
+   0     124    120     4      120  0       90719  120    50.0      67.1       50.0        67.1         ``build/signoff/dslash_tile``
+   1     124    120     4      49   0       91865  169    14.4      19.3       64.4        86.4         ``build/signoff/drc_seed_1``
+   2     124    123     1      34   0       90258  203    6.9       5.0        71.2        91.4         ``build/signoff/drc_seed_2``
+   3     124    121     3      24   0       91771  227    3.7       3.0        74.9        94.4         ``build/signoff/drc_seed_3``
+   4     124    123     1      16   0       94472  243    1.8       0.8        76.8        95.1         ``build/signoff/drc_seed_4``
+   5     124    118     6      18   0       89473  261    1.9       0.9        78.6        96.0         ``build/signoff/drc_seed_5``
+   6     124    122     2      15   0       92523  276    1.8       0.9        80.4        97.0         ``build/signoff/drc_seed_6``
+   7     124    124     0      17   0       94639  293    1.7       1.0        82.1        98.0         ``build/signoff/drc_seed_7``
+   8     124    123     1      14   0       91924  307    1.4       0.2        83.5        98.2         ``build/signoff/drc_seed_8``
+   9     124    122     2      12   0       92915  319    1.2       0.8        84.7        99.0         ``build/signoff/drc_seed_9``
+   10    124    123     1      8    0       94371  327    0.8       0.0        85.5        99.0         ``build/signoff/drc_seed_10``
+   11    124    122     2      9    0       93134  336    0.8       0.1        86.3        99.1         ``build/signoff/drc_seed_11``
+   12    124    121     3      9    0       92048  345    0.6       0.0        86.9        99.1         ``build/signoff/drc_seed_12``
+   ====  =====  ======  =====  ===  ======  =====  =====  ========  =========  ==========  ===========  =============================
+
+.. table:: what the windows hold in ``build/flow/final/dslash_tile.def``: 525.2 mm of signal and 22.0 mm of clock wiring, 7178 um2 of standard cells
+
+   =======  =================  =====  =========  ========  ========  =======  =========  =======  ========  ========  ==========  =========
+   windows  class              count  signal_mm  signal_%  clock_mm  clock_%  cells_um2  cells_%  fill_um2  taps_um2  macros_um2  supply_mm
+   =======  =================  =====  =========  ========  ========  =======  =========  =======  ========  ========  ==========  =========
+   judged   all                345    454.2      86.5      21.5      97.7     7116       99.1     12558     145       9438        192.9
+   undrawn  macro interior     40     19.3       3.7       0.1       0.4      0          0.0      0         0         3750        6.9
+   undrawn  die or notch edge  43     6.8        1.3       0.1       0.5      10         0.1      1299      23        1445        14.4
+   undrawn  channel            17     7.1        1.4       0.0       0.2      5          0.1      1555      8         0           13.7
+   undrawn  macro edge         47     19.3       3.7       0.1       0.4      9          0.1      360       26        3625        10.8
+   undrawn  standard cells     52     18.6       3.5       0.2       0.9      37         0.5      4667      9         0           41.5
+   undrawn  all                199    71.1       13.5      0.5       2.3      61         0.9      7883      66        8821        87.3
+   layout   all                544    525.2      100.0     22.0      100.0    7178       100.0    20440     211       18258       280.2
+   =======  =================  =====  =========  ========  ========  =======  =========  =======  ========  ========  ==========  =========
+
+union: 345 of the 544 windows that hold layout (63.4%), 616 windows on the die, over 13 draws with 0 judged markers
+
+30 windows drawn in all hold nothing of the layout, as in the notch, and are cut as their nearest tap alone
+
+new_wire and union_wire are percent of the signal and clock wire length, new_cells and union_cells percent of the standard-cell area without fill and taps, counted by the part of each wire or cell inside a window
+
+an undrawn window is a macro interior when macros (abutted ones joined) cover it, a die or notch edge when it touches the outline, a channel when its centre lies in a gap under 20 um between macros, a macro edge when it overlaps a macro, and standard cells otherwise, taken in that order
+
+
 Not checked
 -----------
 
@@ -375,3 +480,5 @@ Not checked
   run without cell delays, and rest on the specification's macro access
   power.
 - Runs AA and AB were judged by sign-off's power and timing checks alone.
+- The drc check never judged 199 windows of the release layout, with 13.5%
+  of its signal wiring, most of it over or beside the macros.
