@@ -6,12 +6,15 @@ cells = 106000
 ir_drop_pct = 2.4
 
 [timing]
-max_delay_ns = 1.0
+# crossings and asynchronous inputs are bounded by one period of the core clock
+max_delay_ns = 0.833
 
+# core clock of the 1.2 GHz grade, that of HBM3E at 9.6 Gb/s a pin and eight bits a
+# cycle (the 1.0 GHz grade of 8.0 Gb/s parts is release 1.3)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -77,9 +80,9 @@ max = 1728
 figure = "die_area_um2"
 max = 59200
 
-# power recovery of release 1.3: the standard cells' power at the func peak,
-# macros aside, at most 90% of release 1.2's 16.37 mW
+# the standard cells' power at the func peak, macros aside: release 1.3's budget of
+# 14.7 mW at 1.0 GHz scaled to 1.2 GHz, the same energy a site
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 14.7
+max = 17.6
