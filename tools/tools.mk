@@ -29,7 +29,7 @@ KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7
 rtl_sim = $(SIM) sim --top $(1) --seed 1 $(addprefix -v ,$(KIT_MODELS))
 
 # dump of a bench test for the activity of the ports: $(call dump_activity,TOP,VCD,TEST)
-dump_activity = $(call rtl_sim,$(1)) --timescale 1ns/1ps -vcd $(2) +test=$(3)
+dump_activity = $(call rtl_sim,$(1)) --timescale 1ns/1ps -vcd $(2) +test=$(3) +period_ns=$(BENCH_PERIOD_NS)
 
 # a bench test of the RTL with a macro defined: $(call bench_sim,TOP,TEST,DEFINE)
-bench_sim = $(call rtl_sim,$(1)) --timescale 1ns/1ps -D$(3) +test=$(2)
+bench_sim = $(call rtl_sim,$(1)) --timescale 1ns/1ps -D$(3) +test=$(2) +period_ns=$(BENCH_PERIOD_NS)
