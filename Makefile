@@ -31,6 +31,8 @@ place: $(FLOW)/place.odb
 update_hash = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 # port activity of the workload test, which synthesis prices power by
+# the bench's clock period, the first clock's in design.json, as sign-off's bench runs add it
+BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 ACTIVITY_VCD := $(FLOW)/activity/workload.vcd
 
@@ -115,10 +117,10 @@ FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off: release 1.2 rebuilt from its own commit, whose final DEF the frozen check compares the hand-off
+# sign-off: release 1.3 rebuilt from its own commit, whose final DEF the frozen check compares the hand-off
 # interface with, the layout of the current RTL and its GDS, then the views first, because the rebuilt check
 # holds the committed ones to them, then each configuration whole, one at a time, and the project's own checks
-signoff: $(RELEASE_1_2_STAMP) $(FINAL)/dslash_tile.gds $(NETLIST)
+signoff: $(RELEASE_1_3_STAMP) $(FINAL)/dslash_tile.gds $(NETLIST)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	for name in $(SIGNOFF_RUNS); do \

@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -60,7 +60,7 @@ set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay -clock clk 0 [get_ports scan_in*]
 # scan_in reaches only scan data pins, which scan_en deselects in this mode, so it is bounded like an asynchronous input
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 833 -ignore_clock_latency -from [get_ports scan_in*]
 # no hold relation applies to an input that no register samples in this mode
 set_false_path -hold -from [get_ports scan_in*]
 
@@ -68,16 +68,16 @@ set_false_path -hold -from [get_ports scan_in*]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_n and presetn are asynchronous and meet only the first stage of a reset synchronizer, so the wire is bounded and its hold check dropped
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold relation exists from an asynchronous reset pin to its synchronizer
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings
 # configuration words reach clk under the config_sync handshake and the request passes a two-stage synchronizer, so one clk period bounds the skew among the copied bits
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # pclk and clk are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # status words and the acknowledge reach pclk the same way, bounded by one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # clk and pclk are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

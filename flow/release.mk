@@ -1,6 +1,7 @@
-# release 1.2 is the current release: a metal-only change of release 1.1, rebuilt here from the two release
-# commits' own files, so that later flow changes cannot move it. Its final DEF is the hand-off interface that the
-# frozen check holds the current layout to.
+# Earlier releases, each rebuilt here from its own commit's files, so that later flow changes cannot move it:
+# release 1.1 (make base), release 1.2, a metal-only change of 1.1 (make metal-eco), and release 1.3, the current
+# release (make release-1.3), whose final DEF is the hand-off interface that the frozen check holds the 1.2 GHz
+# grade's layout to.
 
 # base: the release 1.1 layout, rebuilt to GDS from the release 1.1 commit's own RTL, constraints and flow,
 # and held to the final DEF of its release run
@@ -13,7 +14,7 @@ BASE_FINAL := $(BASE_FLOW)/final
 
 BASE_STAMP := $(BASE)/base_$(BASE_COMMIT).ok
 
-.PHONY: base metal-eco
+.PHONY: base metal-eco release-1.3
 
 base: $(BASE_STAMP)
 
@@ -58,4 +59,29 @@ $(RELEASE_1_2_STAMP): $(BASE_STAMP)
 	@echo "$(RELEASE_1_2_DEF_SHA256)  $(RELEASE_1_2_FINAL)/dslash_tile.def" | sha256sum --quiet -c || \
 		{ echo "metal-eco: the final DEF differs from release 1.2's"; exit 1; }
 	@echo "metal-eco: final DEF equal to release 1.2's (sha256 $(RELEASE_1_2_DEF_SHA256))"
+	@touch $@
+
+# release 1.3: the 1.0 GHz grade, laid out anew in all layers
+# its commit's own make takes its RTL to GDS, and the final DEF is held to that of its release run
+RELEASE_1_3_COMMIT := a1691a830f4d3383314076aea4226a59b3796886
+RELEASE_1_3_DEF_SHA256 := 2a112922132f9da25ee4a50c63b5474162ba591aef22a6f0297dc013e285a066
+RELEASE_1_3 := build/release_1_3
+RELEASE_1_3_FINAL := $(RELEASE_1_3)/build/flow/final
+RELEASE_1_3_STAMP := $(RELEASE_1_3)/release_$(RELEASE_1_3_COMMIT).ok
+
+release-1.3: $(RELEASE_1_3_STAMP)
+
+$(RELEASE_1_3_STAMP):
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "release-1.3: commit $(RELEASE_1_3_COMMIT) is not in this clone, which needs the history of release 1.3"; exit 1; }
+	@rm -rf $(RELEASE_1_3) && mkdir -p $(RELEASE_1_3)
+	@git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3)
+	@echo "release-1.3: release 1.3 ($(RELEASE_1_3_COMMIT)) to GDS at $(BASE_THREADS) threads in $(RELEASE_1_3)"
+	@start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_3) gds THREADS=$(BASE_THREADS) > $(RELEASE_1_3)/release.log 2>&1 || \
+		{ tail -20 $(RELEASE_1_3)/release.log; exit 1; }; \
+	echo "release-1.3: $$(( $$(date +%s) - start )) s"
+	@echo "$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_FINAL)/dslash_tile.def" | sha256sum --quiet -c || \
+		{ echo "release-1.3: the final DEF differs from release 1.3's"; exit 1; }
+	@echo "release-1.3: final DEF equal to release 1.3's (sha256 $(RELEASE_1_3_DEF_SHA256))"
 	@touch $@
