@@ -91,7 +91,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare
+.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare macro-power
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -198,6 +198,16 @@ power-report:
 	python3 scripts/power_report.py $(RUN_DIR) $(POWER_NETLIST) \
 		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 		--out $(POWER_REPORT)/report.txt --rst $(POWER_REPORT)/report.rst
+
+# macro access rates in the power windows of the workload and shift runs, and the macro power that the
+# sign-off configurations add for them
+MACRO_POWER := build/power/macro
+macro-power: $(ACTIVITY_VCD)
+	@mkdir -p $(MACRO_POWER)
+	@$(call dump_activity,dslash_tile_tb,$(MACRO_POWER)/shift.vcd,shift) $(RTL) $(SRAM_MODELS) $(BENCH_FILES) \
+		> $(MACRO_POWER)/shift.log 2>&1 || { tail -5 $(MACRO_POWER)/shift.log; exit 1; }
+	@echo "workload:"; python3 scripts/macro_access.py $(ACTIVITY_VCD) --log $(LOGS)/activity.log
+	@echo "shift:"; python3 scripts/macro_access.py $(MACRO_POWER)/shift.vcd --log $(MACRO_POWER)/shift.log
 
 # setup margin of a sign-off run's func mode, from its own endpoint tables (setup at SS, hold at FF)
 SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))

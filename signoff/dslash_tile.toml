@@ -5,9 +5,11 @@ mode = "func"
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-# each bank is read 8 times in 108 cycles (a lane read and a look-ahead read per lane
-# and link, over 12 banks), a = 0.074; a link buffer is read every cycle while it
-# serves a site and written 72 cycles in 432 while it fills, a = 0.58 on average.
-# added power = 0.2 mW + (full - 0.2 mW) a, less the Liberty's 2.7 pJ per access and 0.13 mW
-macro_mw.fakeram_256x128 = 0.30
-macro_mw.fakeram_256x64 = 0.13
+# macro power at 1.2 GHz (make macro-power): in the workload's peak window of the bench at
+# 0.834 ns (the simulator's step rounds the 0.833 ns clock) each bank is clocked in 7.4% of
+# the cycles (a = 0.0741) and each link buffer in 58.3% (a = 0.5828). The specification's
+# figure, 0.24 mW idle + (E f - 0.24 mW) a with 6 pJ (256x128) or 3 pJ (256x64) an access at
+# f = 1.199 GHz, less the Liberty's 0.13 mW and 2.69 pJ an access, adds 0.11 + 3.73 a mW to
+# a 256x128 and 0.11 + 0.13 a mW to a 256x64.
+macro_mw.fakeram_256x128 = 0.39
+macro_mw.fakeram_256x64 = 0.19
