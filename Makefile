@@ -21,7 +21,7 @@ export NETLIST
 export SCAN_CHAIN_FILE := $(FLOW)/scan_chains.tsv
 
 .PHONY: synth floorplan place check-floorplan ci-flow clean-flow scan-sim reset-sim FORCE
-.PHONY: mutant-probe equiv equiv-fault check-scan early test-model test-power test-drc test-slack test-ports function ci signoff final-checks route-report drc-draws drc-table
+.PHONY: mutant-probe equiv equiv-fault capture-equiv capture-fault check-scan early test-model test-power test-drc test-slack test-ports function ci signoff final-checks route-report drc-draws drc-table
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
@@ -297,6 +297,26 @@ equiv-fault: $(PLACED_NETLIST)
 	@$(call run_stage,$(call refute_function_step,$(FLOW)/synth,$(EQUIV_FAULT)/place.v,$(EQUIV_FAULT)/work,$(EQUIV_FAULT)/register.txt),equiv-fault)
 	@$(call equivalence_verdicts,$(LOGS)/equiv-fault.log)
 
+# the capture cycle: with test_mode high and scan_en low, each register of the placed netlist must take on its group's
+# scan clock the next state that the RTL gives it in test mode
+CAPTURE_EQUIV := $(FLOW)/capture_equiv
+
+capture-equiv: $(PLACED_NETLIST)
+	@$(call run_stage,$(call prove_capture,$(FLOW)/synth,$(PLACED_NETLIST),$(CAPTURE_EQUIV)),capture-equiv)
+	@$(call equivalence_verdicts,$(LOGS)/capture-equiv.log)
+
+# the capture check must refuse a placed netlist in which one clock gate of the output stage takes its test enable
+# from test_mode, which opens the gate in capture alone, and must name that gate's registers and no others
+CAPTURE_FAULT := $(FLOW)/capture_fault
+
+capture-fault: $(PLACED_NETLIST)
+	@mkdir -p $(CAPTURE_FAULT)
+	@python3 tests/faults/gate_enable_on_test_mode.py --scope $(EQUIV_FAULT_SCOPE) --registers $(CAPTURE_FAULT)/registers.txt \
+		$(PLACED_NETLIST) $(CAPTURE_FAULT)/place.v
+	@$(call run_stage,$(call refute_capture_step,$(FLOW)/synth,$(CAPTURE_FAULT)/place.v,$(CAPTURE_FAULT)/work,$(CAPTURE_FAULT)/registers.txt),capture-fault)
+	@$(call equivalence_verdicts,$(LOGS)/capture-fault.log)
+	@$(call capture_differences,$(LOGS)/capture-fault.log)
+
 check-scan: $(PLACED_NETLIST)
 	python3 scripts/check_scan.py $(SCAN_CHAIN_FILE) $(PLACED_NETLIST) $(SCAN_CHECK_OPTIONS)
 
@@ -375,5 +395,7 @@ ci:
 	$(MAKE) reset-sim
 	$(MAKE) equiv
 	$(MAKE) equiv-fault
+	$(MAKE) capture-equiv
+	$(MAKE) capture-fault
 	$(MAKE) early
 	$(MAKE) function
