@@ -209,7 +209,7 @@ macro-power: $(ACTIVITY_VCD)
 	@echo "workload:"; python3 scripts/macro_access.py $(ACTIVITY_VCD) --log $(LOGS)/activity.log
 	@echo "shift:"; python3 scripts/macro_access.py $(MACRO_POWER)/shift.vcd --log $(MACRO_POWER)/shift.log
 
-# setup margin of a sign-off run's func mode, from its own endpoint tables (setup at SS, hold at FF)
+# setup margin of a sign-off run's func mode, from its own endpoint tables (setup at SS, hold at FF) and setup path report
 SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
 
 slack-report:
