@@ -215,10 +215,11 @@ SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
 slack-report:
 	python3 scripts/slack_report.py $(RUN_DIR) --out $(SLACK_REPORT)/report.txt --rst $(SLACK_REPORT)/report.rst
 
-# the ports of the current RTL against release 1.2 in every bench test, cycle for cycle
-# release 1.2's RTL and SRAM models are taken from its commit, and the testbench and its cases from this tree
+# the transfers at the ports of the current RTL against release 1.3's in every bench test
+# release 1.3's RTL and SRAM models are taken from its commit, and the testbench and its cases from this tree
+# an interface may shift by whole cycles, as the 1.2 GHz grade's pipeline stages do, but its transfers keep their order and values
 PORT_COMPARE := build/port_compare
-PORT_RELEASE := $(PORT_COMPARE)/release_1_2
+PORT_RELEASE := $(PORT_COMPARE)/release_1_3
 PORT_TESTS := $(shell python3 -c "import json; print(' '.join(arg.removeprefix('+test=') for arg in json.load(open('design.json'))['bench']['plusargs']))")
 SRAM_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v
 
@@ -226,30 +227,11 @@ PORT_JOBS ?= 4
 PORT_CURRENT_DUMPS := $(PORT_TESTS:%=$(PORT_COMPARE)/current/%.vcd)
 PORT_RELEASE_DUMPS := $(PORT_TESTS:%=$(PORT_RELEASE)/%.vcd)
 
-# The ID version is the one port difference that the comparison accepts, in an ID read. Until presetn
-# has passed its synchronizer, the response register also loads the ID word from the idle bus, so the
-# version is accepted there too while the bus addresses 0x000.
-PORT_VERSION_RELEASE := 03
-PORT_VERSION_CURRENT := 04
-PORT_RESET_SYNC_STAGES := 3
-PORT_INTENDED := --intended "ID version" 0x000 15:8 0x$(PORT_VERSION_RELEASE) 0x$(PORT_VERSION_CURRENT) \
-	--apb-clock pclk --apb-reset presetn --reset-sync-stages $(PORT_RESET_SYNC_STAGES)
-
-# The release runs take a copy of the testbench whose ID check expects the release's version. The
-# stimulus is unchanged, and the release run's own verdict still counts.
-PORT_RELEASE_TB := $(PORT_RELEASE)/bench/dslash_tile_tb.sv
-PORT_RELEASE_BENCH := $(patsubst tb/dslash_tile_tb.sv,$(PORT_RELEASE_TB),$(BENCH_FILES))
-
 port-compare:
-	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
-		{ echo "port-compare: commit $(RELEASE_1_2_COMMIT) is not in this clone, which needs the history of release 1.2"; exit 1; }
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "port-compare: commit $(RELEASE_1_3_COMMIT) is not in this clone, which needs the history of release 1.3"; exit 1; }
 	@rm -rf $(PORT_COMPARE) && mkdir -p $(PORT_COMPARE)/current $(PORT_RELEASE)/source
-	@git archive $(RELEASE_1_2_COMMIT) design.json rtl models | tar -x -C $(PORT_RELEASE)/source
-	@mkdir -p $(dir $(PORT_RELEASE_TB)) && \
-		sed "s/ID_UPPER = 24'h4453_$(PORT_VERSION_CURRENT);/ID_UPPER = 24'h4453_$(PORT_VERSION_RELEASE);/" \
-		tb/dslash_tile_tb.sv > $(PORT_RELEASE_TB)
-	@test "$$(diff tb/dslash_tile_tb.sv $(PORT_RELEASE_TB) | grep -c '^>')" = 1 || \
-		{ echo "port-compare: no single ID check for version $(PORT_VERSION_CURRENT) in the testbench to set to $(PORT_VERSION_RELEASE)"; exit 1; }
+	@git archive $(RELEASE_1_3_COMMIT) design.json rtl models | tar -x -C $(PORT_RELEASE)/source
 	@release_files=; \
 	for name in $$(python3 -c "import json; print(' '.join(json.load(open('$(PORT_RELEASE)/source/design.json'))['files']))") \
 		$(SRAM_MODELS); do \
@@ -261,7 +243,7 @@ port-compare:
 	@python3 scripts/port_trace.py --module $(TOP) --scope dslash_tile_tb.dut \
 		--header rtl/$(TOP).sv --header $(PORT_RELEASE)/source/rtl/$(TOP).sv \
 		--current $(PORT_COMPARE)/current --release $(PORT_RELEASE) --summary $(PORT_COMPARE)/summary.txt \
-		--jobs $(PORT_JOBS) $(PORT_INTENDED) $(PORT_TESTS)
+		--jobs $(PORT_JOBS) $(PORT_TESTS)
 
 # a simulation that fails still leaves its log, whose missing BENCH PASS the comparison reports
 .PHONY: port-dumps
@@ -272,7 +254,7 @@ $(PORT_COMPARE)/current/%.vcd:
 
 $(PORT_RELEASE)/%.vcd:
 	@$(if $(PORT_RELEASE_FILES),,$(error port-dumps runs inside make port-compare, which sets PORT_RELEASE_FILES))
-	@-$(call dump_activity,dslash_tile_tb,$@,$*) $(PORT_RELEASE_FILES) $(PORT_RELEASE_BENCH) > $(@:.vcd=.log) 2>&1
+	@-$(call dump_activity,dslash_tile_tb,$@,$*) $(PORT_RELEASE_FILES) $(BENCH_FILES) > $(@:.vcd=.log) 2>&1
 
 clean-flow:
 	rm -rf $(FLOW)

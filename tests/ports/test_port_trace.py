@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -13,171 +14,248 @@ HEADER = """module tile
   import tile_pkg::*;
 (
   input  logic clk,
-  // mode select
-  input  logic [1:0] mode,
-  output logic [3:0] data,
-  output logic ready
+  input  logic rst_n,
+  // fill port
+  input  logic fill_valid,
+  output logic fill_ready,
+  input  logic [1:0] fill_kind,
+  input  logic [3:0] fill_addr,
+  input  logic [7:0] fill_data,
+  output logic res_valid,
+  input  logic res_ready,
+  output logic [7:0] res_data,
+  output logic [3:0] res_site,
+  output logic [3:0] res_rhs,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic apb_psel,
+  input  logic apb_penable,
+  input  logic apb_pwrite,
+  input  logic [3:0] apb_paddr,
+  input  logic [7:0] apb_pwdata,
+  output logic [7:0] apb_prdata,
+  output logic apb_pready,
+  output logic apb_pslverr,
+  input  logic [1:0] scan_in,
+  output logic [1:0] scan_out
 );
-  assign ready = 1'b1;
 endmodule
 """
 
-DEFINITIONS = """$date today $end
-$version hand-written $end
-$timescale
-  1ps
-$end
-$scope module tb $end
-$var reg 1 ! clk $end
-$var reg 2 " mode [1:0] $end
-$scope module dut $end
-$var wire 1 ! clk $end
-$var wire 2 " mode [1:0] $end
-$var reg 4 # data [3:0] $end
-$var reg 1 % ready $end
-$var reg 1 $ busy $end
-$upscope $end
-$upscope $end
-$enddefinitions $end
-"""
+PORTS = re.findall(r"logic (?:\[\d+:0\] )?(\w+)", HEADER)
+WIDTHS = {"fill_kind": 2, "fill_addr": 4, "fill_data": 8, "res_data": 8, "res_site": 4, "res_rhs": 4,
+          "apb_paddr": 4, "apb_pwdata": 8, "apb_prdata": 8, "scan_in": 2, "scan_out": 2}
+CODES = {name: chr(33 + index) for index, name in enumerate(PORTS)}
 
-CHANGES = """#0
-$dumpvars
-0!
-b0 "
-bx #
-x%
-0$
-$end
-#500
-1!
-b10 "
-1%
-#1000
-0!
-b1010 #
-1$
-#1500
-1!
-"""
+FILLS = {3: (1, 0x2, 0x11), 4: (1, 0x3, 0x22), 7: (2, 0x4, 0x33)}
+RESULTS = {9: (0xa1, 4, 0), 10: (0xa2, 4, 1), 13: (0xa3, 5, 0), 14: (0xa4, 5, 1)}
+# pwrite, paddr, pwdata or prdata, pslverr, from the setup phase of each transfer
+APB = {3: (1, 0x4, 0x5a, 0), 6: (0, 0x4, 0x5a, 0), 9: (0, 0xe, 0x00, 1)}
+CYCLES = 18
 
 
-def write_side(folder, test="alpha", definitions=DEFINITIONS, changes=CHANGES, log="run alpha\nBENCH PASS\n"):
+def scene(fills=FILLS, results=RESULTS, apb=APB, scan=None, extra=None):
+    # values of each clk and pclk cycle, set half a period before the cycle's rising edge; both resets are low
+    # for the first two cycles, the fill port waits a cycle before the beat at 7, and res_valid waits at 12
+    cycles = []
+    for cycle in range(CYCLES):
+        values = dict.fromkeys(PORTS, 0) | {"rst_n": int(cycle >= 2), "presetn": int(cycle >= 2)}
+        values["scan_out"] = (scan or {}).get(cycle, 0)
+        if cycle in fills:
+            values |= dict(zip(("fill_kind", "fill_addr", "fill_data"), fills[cycle]), fill_valid=1, fill_ready=1)
+        if cycle + 1 in fills and cycle == 6:
+            values |= dict(zip(("fill_kind", "fill_addr", "fill_data"), fills[cycle + 1]), fill_valid=1)
+        if cycle in results:
+            values |= dict(zip(("res_data", "res_site", "res_rhs"), results[cycle]), res_valid=1, res_ready=1)
+        if cycle + 1 in results and cycle == 12:
+            values |= dict(zip(("res_data", "res_site", "res_rhs"), results[cycle + 1]), res_valid=1)
+        for start, (write, address, data, error) in apb.items():
+            if cycle in (start, start + 1):
+                values |= {"apb_psel": 1, "apb_penable": int(cycle > start), "apb_pwrite": write,
+                           "apb_paddr": address, "apb_pwdata": data if write else 0}
+            if cycle == start + 1:
+                values |= {"apb_pready": 1, "apb_prdata": 0 if write else data, "apb_pslverr": error}
+        values |= (extra or {}).get(cycle, {})
+        cycles.append(values)
+
+    lines = ["$timescale 1ps $end", "$scope module tb $end", "$var reg 1 ~ busy $end", "$scope module dut $end"]
+    lines += [f"$var wire {WIDTHS.get(name, 1)} {code} {name} $end" for name, code in CODES.items()]
+    lines += ["$var reg 1 ~ busy $end", "$upscope $end", "$upscope $end", "$enddefinitions $end"]
+    previous = {}
+    for cycle, values in enumerate(cycles):
+        lines.append(f"#{10 * cycle}")
+        if cycle == 0:
+            lines.append("$dumpvars")
+        for name, value in values.items():
+            if name in ("clk", "pclk") or previous.get(name) == value:
+                continue
+            if isinstance(value, int):
+                value = f"{value:b}"
+            lines.append(f"b{value} {CODES[name]}" if WIDTHS.get(name, 1) > 1 else f"{value}{CODES[name]}")
+        lines += [f"0{CODES['clk']}", f"0{CODES['pclk']}"] if cycle == 0 else []
+        lines += ["$end"] if cycle == 0 else []
+        lines += [f"#{10 * cycle + 5}", f"1{CODES['clk']}", f"1{CODES['pclk']}", f"#{10 * cycle + 9}",
+                  f"0{CODES['clk']}", f"0{CODES['pclk']}"]
+        previous = values
+    lines.append(f"#{10 * CYCLES}")
+    return "\n".join(lines) + "\n"
+
+
+def shifted(table, cycles):
+    return {cycle + cycles: value for cycle, value in table.items()}
+
+
+def write_side(folder, dump, test="alpha", log="run alpha\nBENCH PASS\n"):
     folder.mkdir(parents=True, exist_ok=True)
-    if definitions is not None:
-        (folder / f"{test}.vcd").write_text(definitions + changes)
+    if dump is not None:
+        (folder / f"{test}.vcd").write_text(dump)
     if log is not None:
         (folder / f"{test}.log").write_text(log)
 
 
-def run(tmp_path, *tests):
-    header = tmp_path / "tile.sv"
-    header.write_text(HEADER)
-    return subprocess.run([sys.executable, str(SCRIPT), *(tests or ("alpha",)), "--module", "tile", "--scope", "tb.dut",
-                           "--header", str(header), "--header", str(header),
+def run(tmp_path, current=None, release=None, tests=("alpha",), header=HEADER, other_header=None):
+    if current is not None:
+        write_side(tmp_path / "current", current)
+    if release is not None:
+        write_side(tmp_path / "release", release)
+    (tmp_path / "tile.sv").write_text(header)
+    (tmp_path / "other.sv").write_text(other_header or header)
+    return subprocess.run([sys.executable, str(SCRIPT), *tests, "--module", "tile", "--scope", "tb.dut",
+                           "--header", str(tmp_path / "tile.sv"), "--header", str(tmp_path / "other.sv"),
                            "--current", str(tmp_path / "current"), "--release", str(tmp_path / "release"),
                            "--summary", str(tmp_path / "out" / "summary.txt")],
                           capture_output=True, text=True)
 
 
-def result_line(result, test="alpha"):
-    return next(line for line in result.stdout.splitlines() if line.startswith(test + " "))
+def line(result, interface, test="alpha"):
+    return next(text for text in result.stdout.splitlines() if text.split()[:2] == [test, interface])
 
 
 def test_header_ports(tmp_path):
     header = tmp_path / "tile.sv"
     header.write_text(HEADER)
-    assert port_trace.read_ports(header, "tile") == {
-        "clk": ("input", 1), "mode": ("input", 2), "data": ("output", 4), "ready": ("output", 1)}
+    ports = port_trace.read_ports(header, "tile")
+    assert list(ports) == PORTS
+    assert ports["fill_data"] == ("input", 8) and ports["scan_out"] == ("output", 2)
+    assert port_trace.sequence_ports(ports) == ["scan_out"]
 
 
 def test_equal_dumps_pass(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release")
-    result = run(tmp_path)
+    result = run(tmp_path, scene(), scene())
     assert result.returncode == 0, result.stdout + result.stderr
-    # clk 4, mode 2, data 2 and ready 2, without the internal busy
-    assert result_line(result).split()[1:] == ["4", "10", "PASS"]
+    # transfers and shift of each interface, without the waits at 6 and 12
+    assert line(result, "fill").split()[2:] == ["clk", "3", "0", "0", "PASS"]
+    assert line(result, "result").split()[2:] == ["clk", "4", "0", "0", "PASS"]
+    assert line(result, "apb").split()[2:] == ["pclk", "3", "0", "0", "PASS"]
+    assert line(result, "scan_out").split()[2:] == ["clk", "1", "0", "0", "PASS"]
+    assert result.stdout.splitlines()[-1].startswith("port-compare PASS: 4 of 4 interfaces in 1 tests")
     assert (tmp_path / "out" / "summary.txt").read_text() == result.stdout
-    assert "PASS: 1 of 1" in result.stdout
 
 
-def test_short_vectors_and_repeats_compare_equal(tmp_path):
-    write_side(tmp_path / "current")
-    padded = CHANGES.replace("b0 \"", "b00 \"").replace("bx #", "bxxxx #").replace("b1010 #", "b1010 #\n#1200\nb1010 #")
-    padded = padded.replace("#1500", "$comment\n  repeated value\n$end\n#1500")
-    write_side(tmp_path / "release", changes=padded)
-    result = run(tmp_path)
+def test_uniform_shift_passes_and_is_reported(tmp_path):
+    result = run(tmp_path, scene(results=shifted(RESULTS, 2)), scene())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line(result, "result").split()[2:] == ["clk", "4", "2", "2", "PASS"]
+    assert line(result, "fill").split()[3:] == ["3", "0", "0", "PASS"]
+
+
+def test_uneven_shift_reports_its_range(tmp_path):
+    later = {cycle + (cycle > 10): value for cycle, value in RESULTS.items()}
+    result = run(tmp_path, scene(results=later), scene())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line(result, "result").split()[3:] == ["4", "0", "1", "PASS"]
+
+
+def test_read_data_outside_a_transfer_is_not_compared(tmp_path):
+    result = run(tmp_path, scene(extra={12: {"apb_prdata": 0x77, "res_data": 0x66}}), scene())
     assert result.returncode == 0, result.stdout + result.stderr
 
 
-def test_changed_value_fails_with_time_port_and_values(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", changes=CHANGES.replace("b1010 #", "b1011 #"))
-    result = run(tmp_path)
+def test_changed_value_fails(tmp_path):
+    changed = dict(RESULTS) | {13: (0xb3, 5, 0)}
+    result = run(tmp_path, scene(results=changed), scene())
     assert result.returncode == 1
-    assert "FAIL at 1000 ps, data: current 'ha, release 'hb" in result_line(result)
-    assert "FAIL: 0 of 1" in result.stdout
+    assert line(result, "result").endswith("FAIL, transfer 3 at cycle 13 (release 13): res_data current 'hb3, release 'ha3")
+    assert line(result, "fill").endswith("PASS")
+    assert result.stdout.splitlines()[-1].startswith("port-compare FAIL: 3 of 4 interfaces")
 
 
-def test_change_one_step_late_fails_at_the_earlier_time(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", changes=CHANGES.replace("1%\n", "").replace("#1000\n", "#1000\n1%\n"))
-    result = run(tmp_path)
+def test_swapped_transfers_fail(tmp_path):
+    swapped = dict(RESULTS) | {9: RESULTS[10], 10: RESULTS[9]}
+    result = run(tmp_path, scene(results=swapped), scene())
     assert result.returncode == 1
-    assert "FAIL at 500 ps, ready: current 1, release x" in result_line(result)
+    assert "FAIL, transfer 1 at cycle 9 (release 9): res_data current 'ha2, release 'ha1, res_rhs current 'h1, release 'h0" \
+        in line(result, "result")
 
 
-def test_x_and_z_are_values_of_their_own(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", changes=CHANGES.replace("x%", "z%"))
-    result = run(tmp_path)
+def test_missing_transfer_fails(tmp_path):
+    fewer = {cycle: value for cycle, value in RESULTS.items() if cycle != 14}
+    result = run(tmp_path, scene(results=fewer), scene())
     assert result.returncode == 1
-    assert "FAIL at 0 ps, ready: current x, release z" in result_line(result)
+    assert line(result, "result").endswith("FAIL, 3 transfers, release 4: the release's transfer 4 at cycle 14 is missing")
 
 
-def test_internal_signal_is_not_compared(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", changes=CHANGES.replace("1$", "0$"))
-    assert run(tmp_path).returncode == 0
-
-
-def test_longer_dump_fails(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", changes=CHANGES + "#2000\n")
-    result = run(tmp_path)
+def test_missing_transfer_within_fails(tmp_path):
+    fewer = {cycle: value for cycle, value in FILLS.items() if cycle != 4}
+    result = run(tmp_path, scene(fills=fewer), scene())
     assert result.returncode == 1
-    assert "end of dump" in result_line(result)
+    assert line(result, "fill").endswith("FAIL, transfer 2 at cycle 7 (release 4): fill_kind current 'h2, release 'h1,"
+                                         " fill_addr current 'h4, release 'h3, fill_data current 'h33, release 'h22;"
+                                         " 2 transfers, release 3")
 
 
-@pytest.mark.parametrize("definitions, message", [
-    (DEFINITIONS.replace("$var reg 4 # data [3:0] $end\n", ""), "ports missing from scope tb.dut"),
-    (DEFINITIONS.replace("$var reg 4 # data", "$var reg 3 # data"), "3 bits wide in the dump, 4 in the header"),
-    (DEFINITIONS.replace("module dut", "module other"), "ports missing from scope tb.dut"),
+def test_extra_transfer_fails(tmp_path):
+    more = dict(RESULTS) | {16: (0xa5, 6, 0)}
+    result = run(tmp_path, scene(results=more), scene())
+    assert result.returncode == 1
+    assert line(result, "result").endswith("FAIL, 5 transfers, release 4: transfer 5 at cycle 16 is extra")
+
+
+@pytest.mark.parametrize("transfer, message", [
+    ((0, 0x4, 0x5b, 0), "apb_prdata current 'h5b, release 'h5a"),
+    ((0, 0x8, 0x5a, 0), "apb_paddr current 'h8, release 'h4"),
+    ((0, 0x4, 0x5a, 1), "apb_pslverr current 1, release 0"),
+    ((1, 0x4, 0x5a, 0), "apb_pwrite current 1, release 0, apb_pwdata current 'h5a, release none,"
+                        " apb_prdata current none, release 'h5a"),
 ])
-def test_bad_definitions_fail(tmp_path, definitions, message):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", definitions=definitions)
-    result = run(tmp_path)
+def test_apb_transfer_differences_fail(tmp_path, transfer, message):
+    result = run(tmp_path, scene(apb=APB | {6: transfer}), scene())
     assert result.returncode == 1
-    assert message in result_line(result)
+    assert line(result, "apb").endswith(f"FAIL, transfer 2 at cycle 7 (release 7): {message}")
 
 
-@pytest.mark.parametrize("changes, message", [
-    (CHANGES.replace("#1500", "#15x0"), "unparsed line '#15x0'"),
-    (CHANGES.replace("#1500", "@1500"), "unparsed line '@1500'"),
-    (CHANGES.replace("$end\n#500", "$end\n$attrbegin\n#500"), "unparsed line '$attrbegin'"),
-    (CHANGES.replace("b1010 #", "b1020 #"), "unparsed line 'b1020 #'"),
-    (CHANGES.replace("1$", "1&"), "undeclared code &"),
-    (CHANGES.replace("b1010 #", "b11010 #"), "5 bits for a 4-bit port"),
-    (CHANGES.replace("#1500", "#900"), "time 900 goes back from 1000"),
-])
-def test_bad_lines_fail(tmp_path, changes, message):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", changes=changes)
-    result = run(tmp_path)
+def test_write_data_fails(tmp_path):
+    result = run(tmp_path, scene(apb=APB | {3: (1, 0x4, 0x5b, 0)}), scene())
     assert result.returncode == 1
-    assert message in result_line(result)
+    assert line(result, "apb").endswith("FAIL, transfer 1 at cycle 4 (release 4): apb_pwdata current 'h5b, release 'h5a")
+
+
+def test_unknown_handshake_is_compared_out_of_reset(tmp_path):
+    unknown = {11: {"res_valid": "x", "res_ready": 1}}
+    result = run(tmp_path, scene(extra=unknown), scene(extra=unknown))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line(result, "result").split()[3:] == ["5", "0", "0", "PASS,", "1", "with", "an", "unknown", "handshake"]
+
+    result = run(tmp_path, scene(extra=unknown), scene())
+    assert result.returncode == 1
+    assert "FAIL, transfer 3 at cycle 11 (release 13): res_valid current x, release none, res_ready current 1, release none," \
+        " res_data current 'h00, release 'ha3" in line(result, "result")
+
+
+def test_unknown_handshake_in_reset_is_no_transfer(tmp_path):
+    result = run(tmp_path, scene(extra={1: {"res_valid": "x", "res_ready": 1}}), scene())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line(result, "result").split()[3:] == ["4", "0", "0", "PASS"]
+
+
+def test_other_output_is_compared_as_values(tmp_path):
+    result = run(tmp_path, scene(scan={8: 1, 9: 3}), scene(scan={7: 1, 8: 3}))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line(result, "scan_out").split()[3:] == ["4", "0", "1", "PASS"]
+
+    result = run(tmp_path, scene(scan={8: 2}), scene(scan={8: 1}))
+    assert result.returncode == 1
+    assert line(result, "scan_out").endswith("FAIL, transfer 2 at cycle 8 (release 8): scan_out current 'h2, release 'h1")
 
 
 @pytest.mark.parametrize("log, message", [
@@ -186,277 +264,71 @@ def test_bad_lines_fail(tmp_path, changes, message):
     ("run alpha\n", "the release run did not end with BENCH PASS"),
     (None, "no file"),
 ])
-def test_bench_verdict_is_required(tmp_path, log, message):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", log=log)
-    result = run(tmp_path)
+def test_failed_run_fails_every_interface(tmp_path, log, message):
+    write_side(tmp_path / "release", scene(), log=log)
+    result = run(tmp_path, scene())
     assert result.returncode == 1
-    assert message in result_line(result)
+    for interface in ("fill", "result", "apb", "scan_out"):
+        assert f"FAIL, {message}" in line(result, interface)
 
 
-def test_missing_dump_fails(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release", definitions=None)
-    result = run(tmp_path)
+def test_failed_run_still_shows_the_difference(tmp_path):
+    write_side(tmp_path / "current", scene(results=dict(RESULTS) | {13: (0xb3, 5, 0)}), log="BENCH FAIL\n")
+    result = run(tmp_path, release=scene())
     assert result.returncode == 1
-    assert "no file" in result_line(result) and "alpha.vcd" in result_line(result)
+    assert line(result, "result").endswith("FAIL, the current run did not end with BENCH PASS;"
+                                           " transfer 3 at cycle 13 (release 13): res_data current 'hb3, release 'ha3")
+
+
+@pytest.mark.parametrize("edit, message", [
+    (lambda dump: dump.replace(f"$var wire 8 {CODES['res_data']} res_data $end\n", ""), "ports missing from scope tb.dut"),
+    (lambda dump: dump.replace("wire 8 " + CODES["res_data"], "wire 6 " + CODES["res_data"]),
+     "port res_data is a 6-bit wire in the dump, 8 bits in the header"),
+    (lambda dump: dump.replace("module dut", "module other"), "ports missing from scope tb.dut"),
+    (lambda dump: dump.replace("#55\n", "#5x5\n"), "unparsed line '#5x5'"),
+    (lambda dump: dump.replace("#55\n", "@55\n"), "unparsed line '@55'"),
+    (lambda dump: dump.replace("#55\n", "$attrbegin\n#55\n"), "unparsed line '$attrbegin'"),
+    (lambda dump: dump.replace("b10100001 ", "b10200001 "), "unparsed line 'b10200001"),
+    (lambda dump: dump.replace("#55\n", "#55\n1}\n"), "undeclared code }"),
+    (lambda dump: dump.replace("b10100001 ", "b110100001 "), "9 bits for a 8-bit port"),
+    (lambda dump: dump.replace("#60\n", "#40\n"), "time 40 goes back from 59"),
+    (lambda dump: dump.split("$enddefinitions")[0], "has no $enddefinitions"),
+    (lambda dump: None, "no file"),
+])
+def test_unreadable_dump_fails(tmp_path, edit, message):
+    result = run(tmp_path, scene(), edit(scene()))
+    assert result.returncode == 1
+    for interface in ("fill", "result", "apb", "scan_out"):
+        assert message in line(result, interface)
+
+
+def test_repeats_and_short_vectors_read_equal(tmp_path):
+    padded = scene().replace("b1 " + CODES["fill_kind"], "b01 " + CODES["fill_kind"])
+    padded = padded.replace("#95\n", "#95\n$comment\n  repeated value\n$end\n" + f"b10100001 {CODES['res_data']}\n")
+    assert padded != scene()
+    result = run(tmp_path, scene(), padded)
+    assert result.returncode == 0, result.stdout + result.stderr
 
 
 def test_one_failing_test_fails_the_run(tmp_path):
     for test in ("alpha", "beta"):
-        write_side(tmp_path / "current", test=test)
-        write_side(tmp_path / "release", test=test, changes=CHANGES.replace("1!\nb10", "0!\nb10") if test == "beta" else CHANGES)
-    result = run(tmp_path, "alpha", "beta")
+        write_side(tmp_path / "current", scene(), test=test)
+        write_side(tmp_path / "release", scene(results=shifted(RESULTS, 1)) if test == "alpha" else scene(), test=test)
+    write_side(tmp_path / "current", scene(fills=FILLS | {7: (3, 0x4, 0x33)}), test="beta")
+    result = run(tmp_path, tests=("alpha", "beta"))
     assert result.returncode == 1
-    assert result_line(result, "alpha").endswith("PASS")
-    assert "FAIL at 500 ps, clk: current 1, release 0" in result_line(result, "beta")
-    assert "FAIL: 1 of 2" in result.stdout
+    assert line(result, "result", "alpha").split()[3:] == ["4", "-1", "-1", "PASS"]
+    assert "FAIL, transfer 3" in line(result, "fill", "beta")
+    assert result.stdout.splitlines()[-1].startswith("port-compare FAIL: 7 of 8 interfaces in 2 tests")
 
 
 def test_headers_that_differ_stop(tmp_path):
-    write_side(tmp_path / "current")
-    write_side(tmp_path / "release")
-    other = tmp_path / "other.sv"
-    other.write_text(HEADER.replace("[3:0] data", "[4:0] data"))
-    header = tmp_path / "tile.sv"
-    header.write_text(HEADER)
-    result = subprocess.run([sys.executable, str(SCRIPT), "alpha", "--module", "tile", "--scope", "tb.dut",
-                             "--header", str(header), "--header", str(other),
-                             "--current", str(tmp_path / "current"), "--release", str(tmp_path / "release")],
-                            capture_output=True, text=True)
+    result = run(tmp_path, scene(), scene(), other_header=HEADER.replace("[3:0] res_site", "[4:0] res_site"))
     assert result.returncode == 1
     assert "differ from those of" in result.stderr
 
 
-APB_HEADER = """module tile (
-  input  logic pclk,
-  input  logic presetn,
-  input  logic apb_psel,
-  input  logic apb_penable,
-  input  logic apb_pwrite,
-  input  logic [11:0] apb_paddr,
-  output logic [31:0] apb_prdata,
-  output logic apb_pready
-);
-endmodule
-"""
-
-APB_DEFINITIONS = """$timescale 1ns $end
-$scope module tb $end
-$scope module dut $end
-$var wire 1 ! pclk $end
-$var wire 1 " apb_psel $end
-$var wire 1 # apb_penable $end
-$var wire 1 $ apb_pwrite $end
-$var wire 12 % apb_paddr [11:0] $end
-$var reg 32 & apb_prdata [31:0] $end
-$var reg 1 ' apb_pready $end
-$var wire 1 ( presetn $end
-$upscope $end
-$upscope $end
-$enddefinitions $end
-"""
-
-IDLE = (0, 0, 0, 0x000)
-
-
-def read(address):
-    return [(1, 0, 0, address), (1, 1, 0, address)]
-
-
-def write(address):
-    return [(1, 0, 1, address), (1, 1, 1, address)]
-
-
-# bus of each pclk cycle (psel, penable, pwrite, paddr): a STATUS read, an ID read held over idle
-# cycles, a write, another STATUS read and two ID reads back to back
-BUS = [IDLE, IDLE] + read(0x00C) + read(0x000) + [IDLE, IDLE] + write(0x004) + read(0x00C) + [IDLE] \
-    + read(0x000) + read(0x000) + [IDLE, IDLE]
-STATUS = 0x0000_0305
-
-
-def word(writing, address, version):
-    if not writing and address == 0x000:
-        return 0x4453_0004 | version << 8
-    if not writing and address == 0x00C:
-        return STATUS
-    return 0
-
-
-def apb_dump(version=0x03, prdata=None, pready=None, bus=BUS, reset=0):
-    # The slave loads prdata at every edge that samples apb_psel high, and pready stays high. With presetn
-    # low for the first cycles, prdata loads at every edge until the third synchronizer stage is low, and
-    # clears while that stage stays low.
-    stages = [None] * 3
-    data = [0]
-    for cycle, (select, _, writing, address) in enumerate(bus[:-1]):
-        synchronized = stages[-1]
-        stages = [int(cycle >= reset)] + stages[:-1]
-        value = data[-1]
-        if synchronized == 0:
-            value = 0
-        elif select or (reset and synchronized is None):
-            value = word(writing, address, version)
-        data.append(value)
-    data = {cycle: value for cycle, value in enumerate(data)} | (prdata or {})
-    ready = {cycle: 1 for cycle in range(len(bus))} | (pready or {})
-
-    lines = ["#0", "$dumpvars", "0!"]
-    previous = None
-    for cycle, (select, enable, writing, address) in enumerate(bus):
-        values = [f"{select}\"", f"{enable}#", f"{writing}$", f"b{address:b} %", f"b{data[cycle]:b} &", f"{ready[cycle]}'",
-                  f"{int(cycle >= reset)}("]
-        if cycle:
-            lines += [f"#{10 * cycle}", "1!"]
-        lines += [value for index, value in enumerate(values) if previous is None or previous[index] != value]
-        if not cycle:
-            lines.append("$end")
-        lines += [f"#{10 * cycle + 5}", "0!"]
-        previous = values
-    lines.append(f"#{10 * len(bus)}")
-    return APB_DEFINITIONS + "\n".join(lines) + "\n"
-
-
-def run_apb(tmp_path, current, release, intended=("ID version", "0x000", "15:8", "0x03", "0x04"), header=APB_HEADER,
-            stages="3"):
-    write_side(tmp_path / "current", definitions=current, changes="")
-    write_side(tmp_path / "release", definitions=release, changes="")
-    (tmp_path / "tile.sv").write_text(header)
-    options = ["--intended", *intended, "--apb-clock", "pclk", "--apb-reset", "presetn",
-               "--reset-sync-stages", stages] if intended else []
-    return subprocess.run([sys.executable, str(SCRIPT), "alpha", "--module", "tile", "--scope", "tb.dut",
-                           "--header", str(tmp_path / "tile.sv"), "--header", str(tmp_path / "tile.sv"),
-                           "--current", str(tmp_path / "current"), "--release", str(tmp_path / "release"),
-                           *options], capture_output=True, text=True)
-
-
-def test_intended_version_passes_with_its_count(tmp_path):
-    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump())
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert result_line(result).endswith("PASS, ID version: 3 of 3 reads of 0x000, 0 cycles before the reset synchronizer")
-    assert "apart from ID version, apb_prdata[15:8] 0x03 -> 0x04 in reads of 0x000" in result.stdout
-
-
-def test_version_fails_without_the_intended_difference(tmp_path):
-    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), intended=None)
+def test_header_without_an_interface_port_stops(tmp_path):
+    result = run(tmp_path, scene(), scene(), header=HEADER.replace("  output logic apb_pslverr,\n", ""))
     assert result.returncode == 1
-    assert "FAIL at 50 ns, apb_prdata: current 'h44530404, release 'h44530304" in result_line(result)
-
-
-@pytest.mark.parametrize("cycle, bit", [(5, 16), (6, 7), (8, 8 + 16)])
-def test_other_bit_of_the_read_fails(tmp_path, cycle, bit):
-    word = 0x4453_0404 ^ 1 << bit
-    result = run_apb(tmp_path, apb_dump(version=0x04, prdata={cycle: word}), apb_dump())
-    assert result.returncode == 1
-    assert f"FAIL at {10 * cycle} ns, apb_prdata: current 'h{word:08x}, release 'h44530304 (outside bits 15:8)" \
-        in result_line(result)
-
-
-def test_other_version_value_fails(tmp_path):
-    result = run_apb(tmp_path, apb_dump(version=0x05), apb_dump())
-    assert result.returncode == 1
-    assert "FAIL at 50 ns, apb_prdata: current 'h44530504, release 'h44530304 (bits 15:8 are not 0x03 -> 0x04)" \
-        in result_line(result)
-
-
-@pytest.mark.parametrize("cycle", [3, 9, 1])
-def test_field_outside_an_id_read_fails(tmp_path, cycle):
-    # a STATUS read, the cycle that ends the ID read's hold, and an idle cycle before any transfer
-    word = (0x4453_0004 if cycle == 9 or cycle == 1 else STATUS) & ~0xFF00
-    result = run_apb(tmp_path, apb_dump(version=0x04, prdata={cycle: word | 0x0400}), apb_dump(prdata={cycle: word | 0x0300}))
-    assert result.returncode == 1
-    assert f"FAIL at {10 * cycle} ns, apb_prdata:" in result_line(result)
-    assert "(bits 15:8 outside a read of 0x000)" in result_line(result)
-
-
-@pytest.mark.parametrize("cycle", [5, 7])
-def test_one_cycle_of_pready_fails(tmp_path, cycle):
-    result = run_apb(tmp_path, apb_dump(version=0x04, pready={cycle: 0}), apb_dump())
-    assert result.returncode == 1
-    assert f"FAIL at {10 * cycle} ns, apb_pready: current 0, release 1" in result_line(result)
-
-
-@pytest.mark.parametrize("intended, message", [
-    (("ID version", "0x000", "8:15", "0x03", "0x04"), "bit range 8:15 is not MSB:LSB"),
-    (("ID version", "0x000", "15:8", "0x103", "0x04"), "must differ and fit bits 15:8"),
-    (("ID version", "0x000", "15:8", "0x03", "0x03"), "must differ and fit bits 15:8"),
-    (("ID version", "0x000", "39:32", "0x03", "0x04"), "bit 39 is beyond apb_prdata"),
-    (("ID version", "0x1000", "15:8", "0x03", "0x04"), "address 0x1000 is beyond apb_paddr"),
-    (("ID version", "zero", "15:8", "0x03", "0x04"), "cannot read zero"),
-])
-def test_bad_intended_difference_stops(tmp_path, intended, message):
-    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), intended=intended)
-    assert result.returncode == 1
-    assert message in result.stderr
-
-
-def test_intended_difference_needs_the_apb_ports(tmp_path):
-    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), header=HEADER)
-    assert result.returncode == 1
-    assert "needs port apb_psel" in result.stderr
-
-
-# presetn is low for the first four cycles, and the bus idles at 0x000 until the synchronized reset
-# has cleared prdata, so that the ID word is loaded at the first three edges
-POWER_UP_BUS = [IDLE] * 6 + BUS
-POWER_UP_RESET = 4
-ID_WORDS = (0x4453_0404, 0x4453_0304)
-
-
-def power_up_dumps(bus=POWER_UP_BUS, cycles=()):
-    # cycles in which both sides still show their own ID word
-    return [apb_dump(version=version, bus=bus, reset=POWER_UP_RESET, prdata={cycle: value for cycle in cycles})
-            for version, value in zip((0x04, 0x03), ID_WORDS)]
-
-
-def test_power_up_version_passes_with_its_count(tmp_path):
-    result = run_apb(tmp_path, *power_up_dumps())
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert result_line(result).endswith("PASS, ID version: 3 of 3 reads of 0x000, 3 cycles before the reset synchronizer")
-    assert "and in the pclk cycles before presetn has passed its 3-stage synchronizer" in result.stdout
-
-
-def test_power_up_version_fails_with_fewer_stages(tmp_path):
-    result = run_apb(tmp_path, *power_up_dumps(), stages="2")
-    assert result.returncode == 1
-    assert "FAIL at 30 ns, apb_prdata: current 'h44530404, release 'h44530304 (bits 15:8 outside a read of 0x000)" \
-        in result_line(result)
-
-
-def test_power_up_version_after_the_window_fails(tmp_path):
-    result = run_apb(tmp_path, *power_up_dumps(cycles=[4]))
-    assert result.returncode == 1
-    assert "FAIL at 40 ns, apb_prdata: current 'h44530404, release 'h44530304 (bits 15:8 outside a read of 0x000)" \
-        in result_line(result)
-
-
-@pytest.mark.parametrize("cycle, bus", [(1, (0, 0, 0, 0x004)), (2, (0, 0, 1, 0x000)), (3, (0, 0, 0, 0x00C))])
-def test_power_up_version_without_an_id_read_on_the_bus_fails(tmp_path, cycle, bus):
-    # the edge of the cycle loads the word, so it samples the bus of the cycle before
-    power_up_bus = POWER_UP_BUS[:cycle - 1] + [bus] + POWER_UP_BUS[cycle:]
-    result = run_apb(tmp_path, *power_up_dumps(bus=power_up_bus, cycles=[cycle]))
-    assert result.returncode == 1
-    assert f"FAIL at {10 * cycle} ns, apb_prdata: current 'h44530404, release 'h44530304" \
-        " (bits 15:8 outside a read of 0x000)" in result_line(result)
-
-
-def test_power_up_other_bit_fails(tmp_path):
-    _, release = power_up_dumps()
-    word = ID_WORDS[0] ^ 1 << 16
-    current = apb_dump(version=0x04, bus=POWER_UP_BUS, reset=POWER_UP_RESET, prdata={2: word})
-    result = run_apb(tmp_path, current, release)
-    assert result.returncode == 1
-    assert f"FAIL at 20 ns, apb_prdata: current 'h{word:08x}, release 'h44530304 (outside bits 15:8)" in result_line(result)
-
-
-def test_intended_difference_needs_the_apb_reset(tmp_path):
-    header = APB_HEADER.replace("  input  logic presetn,\n", "")
-    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), header=header)
-    assert result.returncode == 1
-    assert "needs port presetn" in result.stderr
-
-
-def test_reset_synchronizer_without_stages_stops(tmp_path):
-    result = run_apb(tmp_path, apb_dump(version=0x04), apb_dump(), stages="0")
-    assert result.returncode == 1
-    assert "a reset synchronizer of 0 stages" in result.stderr
+    assert "the interfaces need port apb_pslverr, which the header lacks" in result.stderr
