@@ -19,9 +19,11 @@ Clocks
      - Period
      - Source and use
    * - ``clk``
-     - 1.0 ns
+     - 0.833 ns
      - The chip's HBM controller clock, which also clocks the fill and result
-       streams. Core, fill and result ports.
+       streams. Core, fill and result ports. 1.2 GHz in this grade, for
+       HBM3E at 9.6 Gb/s; release 1.3, the 1.0 GHz grade for 8.0 Gb/s
+       parts, runs it at 1.0 ns with the same ports, pins and latencies.
    * - ``pclk``
      - 10 ns
      - The chip's APB clock, asynchronous to ``clk``. APB registers.
@@ -97,7 +99,7 @@ must meet them. The minimum delay outside is 0 ns throughout.
      - Drive and load assumed
    * - ``fill_*``, ``res_*``
      - ``func``
-     - 400 ps of the 1 ns ``clk`` cycle, inputs and outputs
+     - 400 ps of the 0.833 ns ``clk`` cycle (48%), inputs and outputs
      - ``BUFx2_ASAP7_75t_R`` drive, 4 fF load
    * - ``apb_*``
      - ``func``

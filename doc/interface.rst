@@ -27,7 +27,7 @@ No combinational path runs from an input port to an output port.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.2 GHz in the 1.2 GHz grade and 1.0 GHz in release 1.3
    * - ``rst_n``
      - in
      - 1

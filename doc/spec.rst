@@ -5,7 +5,9 @@ The tile applies the HISQ staggered Dirac operator to one lattice site for
 twelve right-hand sides (RHS) at once, so that each link set fetched from HBM
 serves twelve vectors. The accelerator carries 64 tiles. Each tile is built in
 ASAP7 at 1.0 GHz as one flat level named ``dslash_tile``, with fourteen SRAM
-macros and about 53,000 placed instances. The ports, the registers and the
+macros and about 53,000 placed instances. It comes in two speed grades of one
+RTL, outline and pin order: release 1.3 is the 1.0 GHz grade, and the 1.2 GHz
+grade runs ``clk`` at 0.833 ns (section Speed grades). The ports, the registers and the
 computation bit for bit are defined in the Tile interface. This document
 describes how the tile is built.
 
@@ -33,9 +35,40 @@ and one for long links. Products are aligned to a reference exponent taken
 from the site's neighbors and accumulated in 48 bits, and the output stage
 renormalizes the sums to the vector format.
 
-The core clock of 1.0 GHz equals that of the chip's HBM3E controllers
-(8.0 Gb/s per pin, eight bits per cycle), so the fill and result streams cross
-no rate change.
+The core clock equals that of the chip's HBM3E controllers, eight bits per
+pin and cycle, so the fill and result streams cross no rate change: 1.0 GHz
+for the 8.0 Gb/s parts and 1.2 GHz for the 9.6 Gb/s parts.
+
+Speed grades
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Grade
+     - ``clk``
+     - HBM3E
+     - Build
+   * - 1.0 GHz
+     - 1.0 ns
+     - 8.0 Gb/s
+     - Release 1.3, rebuilt by ``make release-1.3`` from its own commit
+   * - 1.2 GHz
+     - 0.833 ns
+     - 9.6 Gb/s
+     - The current tree: the RTL of release 1.3 with ``clk`` at 0.833 ns in
+       the constraints and the bench, synthesis at high effort with a higher
+       price on power, and release 1.3's outline, pins and pin order
+
+Both grades have the same ports, pin order, outline, registers, latencies and
+throughput (432 cycles a site at LANES = 4, which is 360 ns at 1.2 GHz), so
+the top level that places 64 tiles takes either grade unchanged. Every other
+target of this specification holds at both. The standard-cell power budget of
+the 1.2 GHz grade is release 1.3's 14.7 mW scaled to 1.2 GHz, 17.6 mW, the same
+energy a site. Timing budgets below are given at 0.833 ns. The closure of the
+1.2 GHz grade and what each change bought are in the run record "Speed grade
+1.2 GHz".
 
 Architecture
 ------------
@@ -218,7 +251,7 @@ Clocks
      - Period
      - Use
    * - ``clk``
-     - 1.0 ns
+     - 0.833 ns (1.0 ns in the 1.0 GHz grade)
      - Core, fill and result ports
    * - ``pclk``
      - 10 ns
@@ -790,7 +823,10 @@ Timing budgets
 --------------
 
 Budgets hold at SS, 0.63 V and 100 C with 30 ps of setup uncertainty, and hold
-is checked at SS and FF with 8 ps.
+is checked at SS and FF with 8 ps. The budgets are the plan's estimates, and
+the margins are those left in the 1.2 GHz grade's period. The worst path of
+each class in the layout, which is what binds, is given in the run record
+"Speed grade 1.2 GHz".
 
 .. list-table::
    :header-rows: 1
@@ -798,24 +834,24 @@ is checked at SS and FF with 8 ps.
 
    * - Path
      - Budget
-     - Margin in 1,000 ps
+     - Margin in 833 ps
    * - Bank read to lane register
      - Macro clock to output 218 ps plus 10% (240 ps), crossbar 120 ps, wire
        up to 180 um 130 ps, setup and uncertainty 60 ps, 550 ps in all
-     - 450 ps
+     - 283 ps
    * - Accumulate loop
      - 48-bit add and select, 350 ps
-     - 650 ps
+     - 483 ps
    * - 16x16 multiply
      - Two stages of about 450 ps
-     - 550 ps each
+     - 383 ps each
    * - Link broadcast
      - Link macro read and element select, then one register copy per lane
        beside its four multipliers, so one element does not fan out to all
        sixteen in one cycle
      - Set by the read path
    * - Fill and result ports
-     - 400 ps outside, 1,000 - 400 - 30 = 570 ps inside for the pin wire and
+     - 400 ps outside, 833 - 400 - 30 = 403 ps inside for the pin wire and
        the register at the pin
      - Registers at the pins
    * - APB and scan ports
