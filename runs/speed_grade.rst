@@ -1,0 +1,262 @@
+Speed grade 1.2 GHz (runs AF to AL)
+===================================
+
+The 1.2 GHz grade runs the whole ``clk`` domain at 0.833 ns, for HBM3E parts at
+9.6 Gb/s, with every other target of the specification unchanged, in release
+1.3's outline, pins and pin order. The grade has release 1.3's RTL: no RTL
+change was needed, so the RTL freeze of release 1.3 stands and the latencies
+at the ports are release 1.3's. What changed is the constraints and the
+bench's clock (0.833 ns), the macro power at 1.2 GHz, and synthesis' effort
+and price on power. Release 1.3 stays the current release; ``make
+release-1.3`` rebuilds it from its own commit for the ``frozen`` check.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Run
+     - Commit
+     - What ran
+   * - AF
+     - ``bbd3faa``
+     - Trial: release 1.3's RTL and flow with ``clk`` at 0.833 ns, ``make
+       gds THREADS=8``, sign-off's timing and power checks (with the macro
+       power of ``5c7601a``)
+   * - AG
+     - ``5c7601a``
+     - AF with power recovery (``repair_timing -recover_power 100``) after
+       setup repair on the global routes, to ``make gds``. The repair took
+       its own change back, since it saved no area, and the layout differed
+       from AF's by a few hold buffers (46,135 cells against 46,130); not
+       judged further
+   * - AH
+     - ``5c7601a``
+     - AF with the layout priced for power: slack beyond the target given to
+       area and power in placement and repair, and the workload's dump as
+       the power test of every layout stage. ``make gds THREADS=8``, timing
+       and power checks
+   * - AI
+     - ``3f4a7ee``
+     - Synthesis at high effort with 1% of power worth 10% of area (AF:
+       medium effort, worth 1%), ``make gds THREADS=8``, power check
+   * - AJ
+     - ``3f4a7ee``
+     - Synthesis at high effort with 1% of power worth 30% of area, ``make
+       gds THREADS=6``, power check, then the slack, electrical and clocks
+       checks
+   * - AK
+     - ``3f4a7ee``
+     - Synthesis at high effort with 1% of power worth 100% of area, ``make
+       gds THREADS=8``, power check
+   * - AL
+     - ``e04488b``
+     - AJ's setting committed, ``make gds THREADS=8`` (final DEF
+       byte-identical to AJ's at 6 threads, sha256 ``9d16c4834e6a...``),
+       ``make update-views``, both configurations whole with ``--record``
+       (``-j 14``), ``make final-checks``, the drc check with seeds 1 to 12
+
+AI, AJ and AK changed one line of the synthesis script in a scratch tree;
+AJ's line is commit ``e04488b``. AG and AH changed flow scripts in a scratch
+tree and were dropped.
+
+Power basis at 1.2 GHz
+----------------------
+
+The bench runs ``clk`` at 0.833 ns in every run: sign-off adds the first
+clock's period from ``design.json``, and the project's own simulations (the
+activity dump that prices synthesis, the port comparison, the mutant probe)
+take it from there too (``BENCH_PERIOD_NS``). The simulator's 1 ps step rounds
+the half period, so the bench's clock is 0.834 ns, within the 1% that sign-off
+allows.
+
+``make macro-power`` counts each macro's gated clock edges in the power
+window of the workload and shift runs, and derives the power that the
+sign-off configurations add to the Liberty's, with the specification's energy
+per access (6 pJ for a 256x128, 3 pJ for a 256x64) and the idle power scaled
+to the clock (0.24 mW). At 1.2 GHz::
+
+    window 3301 to 9787 ns, 7777 clk cycles, 0.8340 ns each (1.199 GHz; 0.833 ns asked)
+    fakeram_256x128: 12 macros, access rate 0.073 to 0.075, mean a = 0.0741
+      required 0.240 + (7.194 - 0.240) a = 0.755 mW; Liberty 0.13 + 3.225 a = 0.369 mW; added 0.386 mW
+    fakeram_256x64: 2 macros, access rate 0.582 to 0.583, mean a = 0.5828
+      required 0.240 + (3.597 - 0.240) a = 2.196 mW; Liberty 0.13 + 3.225 a = 2.010 mW; added 0.187 mW
+    shift: window 3341 to 6341 ns, clk stopped and no macro clocked; idle power at 0.833 ns (1.200 GHz)
+      added 0.110 mW to each macro
+
+``signoff/dslash_tile.toml`` adds 0.39 and 0.19 mW, and
+``signoff/dslash_tile-shift.toml`` 0.11 mW to each macro (release 1.3: 0.30,
+0.13 and 0.07). The script fails on a log whose window or clock does not fit
+its dump (seen on the workload log given with the shift dump).
+
+Trial at 0.833 ns (run AF)
+--------------------------
+
+Release 1.3's RTL and flow with the constraints at 0.833 ns. Synthesis
+estimated the clock met with 6 ps to spare (release 1.3 at 1.0 ns: 1 ps).
+After the clock tree the flow's timing missed setup at SS by 10.2 ps at 6
+endpoints (TNS -38.6 ps), with 15.6% SLVT; the repair on global routes and
+the ECO stage met it. Sign-off's timing and power checks on the routed
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - AF
+     - Release 1.3 (AC)
+     - AC scaled to 1.2 GHz
+   * - Worst setup slack, SS
+     - +33.3 ps
+     - +42.4 ps at 1.0 ns
+     -
+   * - Worst hold slack, FF
+     - +13.8 ps
+     - +14.4 ps
+     -
+   * - Setup endpoints under 50 / 100 ps
+     - 39 / 377
+     - 3 / 215
+     -
+   * - SLVT share of the cells
+     - 11.3%
+     - 3.8%
+     -
+   * - Standard cells at the ``func`` peak
+     - 18.250 mW
+     - 14.279 mW
+     - 17.09 mW
+   * - Flip-flops
+     - 5.494 mW
+     - 4.542 mW
+     - 5.44 mW
+   * - Clock network and gates
+     - 2.849 mW
+     - 2.432 mW
+     - 2.91 mW
+   * - Combinational cells
+     - 9.907 mW
+     - 7.306 mW
+     - 8.74 mW
+   * - Leakage of the standard cells (TT)
+     - 0.375 mW
+     - 0.208 mW
+     - 0.208 mW
+
+"Scaled" multiplies the dynamic power by 1.2 and keeps the leakage. Every
+path class met at 0.833 ns with sizing and threshold voltage alone (make
+slack-report on AF):
+
+.. code-block:: text
+
+    class                   endpoints  slack (ps)  startpoint                                      endpoint
+    bank read               17         198.6       u_bank5.u_macro/rd_out[59]                      g_lane[3].u_lane.next_vector[59]$_DFF_P_/D
+    link element fanout     494        34.8        u_link_reader.g_lane[2].element[2]$_DFF_P_/QN   g_lane[2].u_lane.bc_low[22]$_DFF_P_/D
+    multipliers             274        39.4        g_lane[3].u_lane.operand_re[2]$_DFF_P_/QN       g_lane[3].u_lane.ac_low[21]$_DFF_P_/D
+    output renormalization  911        86.0        u_output.c_quotient[2][6]$_DFF_P_/QN            u_output.d_entry[30]$_DFF_P_/D
+    fill port               145        97.0        fill_data[106]                                  u_fill.in_data[106]$_DFF_P_/D
+    result port             131        61.2        res_ready                                       u_output.u_result_gate.u_icg/ENA
+    pclk to clk crossing    38         573.4       u_cfg_sync.snapshot_pclk[9]$_DFF_P_/QN          u_cfg_sync.cfg_geometry[9]$_DFF_P_/D
+    clk to pclk crossing    21         581.1       u_cfg_sync.status_hold_clk[0]$_DFF_P_/QN        u_cfg_sync.status_idle$_DFF_P_/D
+    other                   17,236     33.3        g_lane[1].u_lane.m2_conj$_DFF_P_/QN             g_lane[1].u_lane.n_product_re[32]$_DFF_P_/D
+
+The endpoint tables give each endpoint's worst path alone. No endpoint's
+worst path starts in the accumulate loop or at a link macro, so those two
+classes have no row: the accumulators' worst paths start at the row select
+``c_enable`` (37.1 ps, the fourth worst path). The "other" row's worst is the
+complex sum of stage M2. Of the 377 endpoints under 100 ps, 350 are in the
+lanes.
+
+What missed is power: 18.25 mW against the goal of 17.6 mW, 1.16 mW above
+release 1.3 scaled to 1.2 GHz. Flip-flops and the clock network scale as
+expected; the combinational cells drew 1.17 mW more than scaled, 0.92 mW of it
+internal power. By the register group they feed, the multipliers' cones
+(the eight partial-product registers of stage M1) drew 4.93 mW against 4.08
+scaled (+0.86 mW, 15% more cells), the complex sum 1.04 against 0.89, the
+accumulators 1.72 against 1.67 and the alignment 1.13 against 1.08. The
+timing-driven repair had turned 3,500 more cells to SLVT and 250 more
+flip-flops to LVT, and synthesis had mapped the multipliers for speed.
+
+Decision by class
+-----------------
+
+Every class closes at 0.833 ns at the clock tree with sizing and threshold
+voltage: the multipliers and the link element's fanout at about 35 ps, the
+bank read with 199 ps, the ports with 61 ps and more. No class needs a
+pipeline stage, a move of macros or regions, or a multicycle path. A
+pipeline stage in the lanes or at a port would also move the result transfers
+by a cycle or more, and a planted one-cycle delay of the result port changed the STATUS words that
+the locked bench's ``reset_pclk`` test reads over APB (``make port-compare``
+with a planted delay: 11 of 12 tests passed with the shift reported, and
+``reset_pclk`` failed on ``apb_prdata``). So the closure work went to the
+power of the multipliers' cones, where the trial lost it.
+
+Attempts on the power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 14 12 12 12
+
+   * - Run
+     - Change against AF
+     - Cells (mW)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - SLVT
+   * - AF
+     - none
+     - 18.250
+     - +33.3
+     - +13.8
+     - 11.3%
+   * - AG
+     - power recovery on global routes
+     - not judged
+     -
+     -
+     -
+   * - AH
+     - layout priced for power, slack given to power
+     - 18.449
+     - +23.3
+     - +14.1
+     - 6.6%
+   * - AI
+     - synthesis at high effort, power worth 10x area
+     - 17.376
+     - +22.2 (flow)
+     - +10.9 (flow)
+     - 4.1%
+   * - AJ
+     - synthesis at high effort, power worth 30x area
+     - 17.114
+     - +20.5
+     - +11.1
+     - 1.9%
+   * - AK
+     - synthesis at high effort, power worth 100x area
+     - 17.141
+     - +7.8 (flow)
+     - +13.7 (flow)
+     - 1.7%
+
+AG: the repair judged its recovery by area and took it back. AH: the cells
+drew 0.2 mW more than AF, with fewer SLVT cells but more cells in all
+(46,991), so it was dropped. The layout's power pricing reads at most 2,048
+cycles of a dump, and the workload's first 2,048 cycles are its loading phase
+rather than the power window; that is the likely reason, not traced further. AI to AK: synthesis at high effort builds the multipliers
+with fewer fast cells, and a higher price on power trades area for switching.
+At 30 the layout needed 1.9% SLVT, the combinational cells drew 8.80 mW
+(internal 3.67 mW against AF's 4.65) and the standard cells 17.11 mW, 0.49 mW
+under the goal. At 100 the power was the same within the rebuild spread
+(0.03 mW, against about 0.2 mW between rebuilds of one function, record
+"Release 1.3", run AA), with 1,700 more cells and 8 ps less setup margin at
+the flow's reading, so 30 was taken (commit ``e04488b``).
+
+Final layout (run AL)
+---------------------
+
+RESULTS
