@@ -32,6 +32,13 @@ Clocks
      - The test controller, one clock for each of the four register groups.
        They are used only while ``test_mode`` is 1.
 
+Release 1.3 is the 1.0 GHz grade of the tile and this tree builds the 1.2 GHz
+grade. They share the ports, pins, pin order, outline, LEF abstract and pin
+list, and every latency and throughput in ``clk`` cycles (Tile interface), so
+a top level takes either without change; only their timing models differ.
+The fill and result budgets stay at 400 ps outside the tile, 48% of the
+1.2 GHz cycle, because the router is adjacent.
+
 In functional use (``test_mode`` = 0) the scan clocks are not used and may be
 held low. In shift the test controller drives the four scan clocks separately,
 with rising edges at 0, 2.5, 5.0 and 7.5 ns of each 10 ns cycle. In a capture
@@ -161,11 +168,14 @@ Power
 The functional peak is the full twelve-RHS batch on random data, and the shift
 peak is shifting random patterns. The static drop is judged at SS, 0.63 V, at
 the peak power of each mode, against 2.4% per rail (3% at 1.25 times the
-peak). The figures below are those of run AC, the release 1.3 layout, and
-the maps are drawn by ``make ir-maps`` from the voltage files of its two
-sign-off runs, with both rails on one colour scale, the bump feed points and
-the worst point marked. Release 1.2 drew 27.8 mW in ``func`` (16.4 mW of it in
-the standard cells) and 7.1 mW in ``shift`` (record "Release 1.2").
+peak). The figures below are those of run AL, the layout of the 1.2 GHz
+grade, and the maps are drawn by ``make ir-maps`` from the voltage files of
+its two sign-off runs, with both rails on one colour scale, the bump feed
+points and the worst point marked. The macro power is taken at 1.2 GHz
+(specification, section Power grid and IR drop; ``make macro-power``).
+Release 1.3, the 1.0 GHz grade, drew 25.7 mW in ``func`` (14.3 mW of it in
+the standard cells, 11.4 mW macros, drop 0.85% VDD and 0.97% VSS) and 6.7 mW
+in ``shift`` (drop 0.21%), record "Release 1.3".
 
 .. list-table::
    :header-rows: 1
@@ -176,22 +186,21 @@ the standard cells) and 7.1 mW in ``shift`` (record "Release 1.2").
      - VDD worst drop
      - VSS worst drop
    * - ``func``
-     - 25.7 mW (11.4 mW of it macros, 14.3 mW standard cells, 2.0 mW
+     - 30.9 mW (13.8 mW of it macros, 17.1 mW standard cells, 2.0 mW
        leakage)
-     - 5.38 mV (0.85%) at (117.0, 75.3) um, a clock leaf buffer
-     - 6.12 mV (0.97%) at (80.5, 65.3) um, an inverter of lane 0's
-       alignment stage
+     - 5.62 mV (0.89%) at (80.5, 39.2) um, a clock leaf buffer
+     - 6.74 mV (1.07%) at (80.5, 70.7) um, a repair buffer among the
+       lanes
    * - ``shift``
-     - 6.7 mW (2.8 mW of it macros)
-     - 1.24 mV (0.20%) at (225.9, 116.9) um, a clock leaf buffer
-     - 1.29 mV (0.21%) at (167.1, 105.8) um, a clock buffer of group 3
+     - 7.3 mW (3.4 mW of it macros, idle at 0.24 mW each)
+     - 1.32 mV (0.21%) at (214.8, 119.6) um, a clock buffer
+     - 1.32 mV (0.21%) at (177.6, 117.2) um, beside a clock buffer
 
-The power window of ``func`` runs from 3,903 to 11,679 ns of the workload,
-all twelve RHS computing, and that of ``shift`` from 3,943 to 6,943 ns of
-shifting random patterns. The drop is at most 0.97% against the limit of
-2.4%. The macro power is the specification's figure for each macro access,
-added to the Liberty's (specification, section Power grid and IR drop), so
-the figures are estimates.
+The power window of ``func`` runs from 3,301 to 9,787 ns of the workload,
+all twelve RHS computing, and that of ``shift`` from 3,341 to 6,341 ns of
+shifting random patterns, with ``clk`` at 0.833 ns. The drop is at most 1.07%
+against the limit of 2.4%. The macro power is the specification's figure for
+each macro access, added to the Liberty's, so the figures are estimates.
 
 .. image:: images/ir_func.png
 
@@ -335,9 +344,11 @@ that the constraints give. A port under set_max_delay is compared with the
 ordinary check against its capturing register, as in the model. The check
 also fails on a missing view, a port it cannot find, a line it cannot parse,
 a lost exception reason and a port budget that differs from the
-specification's. On the views of run AC (the release 1.3 layout) every
-port sat at its DEF pin, and the largest difference between a model and the
-flat timing was 1.10 ps (``shift`` and ``capture`` at SS, ``scan_out[10]``).
+specification's. On the views of run AL (the 1.2 GHz grade) every port sat
+at its DEF pin, and the largest difference between a model and the flat
+timing was 1.09 ps (``shift`` at SS, ``scan_out[15]``); in ``func`` it was
+0.72 ps. The LEF and the pin list are release 1.3's byte for byte, so the
+two grades share one abstract and differ in their timing models alone.
 
 Any figure on a path through the SRAM macros rests on their typical-only
 Liberty and is an estimate.

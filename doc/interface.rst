@@ -396,6 +396,10 @@ exactly, across group and site boundaries, when:
 - ``res_ready`` stays high,
 - no SWEEP beat waits for the sites in flight.
 
+Both speed grades have these cycle counts and every latency of this
+document in ``clk`` cycles, so at 1.2 GHz a site takes 360 ns, and at 1.0 GHz
+(release 1.3) 432 ns.
+
 Vector writes, including those that wait for a neighbor, do not slow the
 computation. The workload run measures the interval between the last results
 of consecutive sites over at least 16 sites and reports it as ``site_cycles``.

@@ -914,6 +914,14 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
        adders of each lane only repeated its work, so removing them cuts no
        function and saves power. The same rebuild without the change (run
        AA) has 56,467, so the change removes about 4,400.
+   * - Run AL, 1.2 GHz grade
+     - 54,108
+     - Same RTL as release 1.3. Synthesis at high effort with a higher price
+       on power maps the multipliers into more and smaller cells (41,224
+       cells after synthesis against release 1.3's 38,205), which meet the
+       0.833 ns clock with 1.9% SLVT and 1.1 mW less power than release
+       1.3's setting does at that clock (run AF: 11.3% SLVT). The count
+       stays within 5% of the plan.
 
 LANES = 3 would land near 43,000, so LANES = 4 stays. A count is never a
 reason to keep redundant logic or to add any.
