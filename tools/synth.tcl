@@ -31,7 +31,7 @@ set_dont_touch [get_cells {u_rst_sync_clk u_rst_sync_pclk u_apb.u_version}]
 # power
 # the ports of the workload test price switching, and a weight on power turns register enables into clock gates
 # at the 1.2 GHz grade, medium effort with a power weight of 1 left the layout 0.65 mW over the standard-cell budget,
-# most of it in the multipliers' cones; high effort with 1% of power worth 30% of area met it (runs T1, T4 to T6)
+# most of it in the multipliers' cones; high effort with 1% of power worth 30% of area met it (runs AF and AI to AK of the record "Speed grade 1.2 GHz")
 read_activity -scope dslash_tile_tb.dut $::env(ACTIVITY_VCD)
 synthesize -effort high -power 30 -stages $out_dir/stages
 
