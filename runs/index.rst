@@ -322,3 +322,73 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,647
      - Release 1.3
+   * - AF
+     - ``bbd3faa``
+     - trial: release 1.3's RTL and flow with ``clk`` at 0.833 ns, ``make gds``, timing and power checks
+     - +33.3
+     - 0
+     - +13.8 (FF)
+     - not read
+     - not judged
+     - 25,806
+     - Speed grade 1.2 GHz
+   * - AG
+     - ``5c7601a``
+     - AF with power recovery on global routes (taken back by the repair), ``make gds``
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not judged
+     - not read
+     - Speed grade 1.2 GHz
+   * - AH
+     - ``5c7601a``
+     - AF with the layout priced for power, ``make gds``, timing and power checks
+     - +23.3
+     - 0
+     - +14.1 (FF)
+     - not read
+     - not judged
+     - 25,845
+     - Speed grade 1.2 GHz
+   * - AI
+     - ``3f4a7ee``
+     - synthesis at high effort, power worth 10x area, ``make gds``, power check
+     - +22.2 (flow)
+     - 0 (flow)
+     - +10.9 (flow)
+     - not read
+     - not judged
+     - not read
+     - Speed grade 1.2 GHz
+   * - AJ
+     - ``3f4a7ee``
+     - synthesis at high effort, power worth 30x area, ``make gds THREADS=6``, power, slack, electrical and clocks checks
+     - +20.5
+     - 0
+     - +11.1 (FF)
+     - not read
+     - not judged
+     - 25,812
+     - Speed grade 1.2 GHz
+   * - AK
+     - ``3f4a7ee``
+     - synthesis at high effort, power worth 100x area, ``make gds``, power check
+     - +7.8 (flow)
+     - 0 (flow)
+     - +13.7 (flow)
+     - not read
+     - not judged
+     - 25,956
+     - Speed grade 1.2 GHz
+   * - AL
+     - ``e04488b``
+     - AJ's setting committed, ``make gds THREADS=8`` (DEF equal to AJ's), views, both sign-off runs whole with ``--record``, final checks, drc draws
+     - +20.5
+     - 0
+     - +11.1 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,812
+     - Speed grade 1.2 GHz

@@ -146,8 +146,31 @@ layout:
      - 0.208 mW
      - 0.208 mW
 
-"Scaled" multiplies the dynamic power by 1.2 and keeps the leakage. Every
-path class met at 0.833 ns with sizing and threshold voltage alone (make
+"Scaled" multiplies the dynamic power by 1.2 and keeps the leakage.
+
+Setup endpoints by unit at SS (``make slack-report`` on AF; no endpoint is
+under 0 ps):
+
+.. code-block:: text
+
+    unit                   endpoints  under 0 ps  under 50 ps  under 100 ps
+    lanes                  10,369     0           39           350
+    u_output               3,771      0           0            9
+    macros                 1,528      0           0            0
+    u_fill                 1,076      0           0            9
+    u_seq                  763        0           0            0
+    u_link_reader          650        0           0            3
+    u_xbar                 418        0           0            0
+    u_cfg_sync             223        0           0            0
+    ports                  152        0           0            0
+    u_apb                  135        0           0            0
+    u_agu                  122        0           0            2
+    synthesis clock gates  42         0           0            4
+    u_rst_sync_clk         8          0           0            0
+    u_rst_sync_pclk        8          0           0            0
+    other                  2          0           0            0
+
+Every path class met at 0.833 ns with sizing and threshold voltage alone (make
 slack-report on AF):
 
 .. code-block:: text
@@ -245,7 +268,8 @@ Attempts on the power:
 
 AG: the repair judged its recovery by area and took it back. AH: the cells
 drew 0.2 mW more than AF, with fewer SLVT cells but more cells in all
-(46,991), so it was dropped. The layout's power pricing reads at most 2,048
+(46,991), so it was dropped, as run U of the record "Power recovery" had
+dropped the same pricing at 1.0 GHz. The layout's power pricing reads at most 2,048
 cycles of a dump, and the workload's first 2,048 cycles are its loading phase
 rather than the power window; that is the likely reason, not traced further. AI to AK: synthesis at high effort builds the multipliers
 with fewer fast cells, and a higher price on power trades area for switching.
@@ -259,4 +283,196 @@ the flow's reading, so 30 was taken (commit ``e04488b``).
 Final layout (run AL)
 ---------------------
 
-RESULTS
+Run AL is AJ's layout: the same synthesis, and the same final DEF at 8
+threads as at 6. Both configurations signed off whole, one after the other,
+with ``--record`` (``-j 14``)::
+
+    PASS  frozen       4 of 4 items passed, 194 s
+    PASS  slack        51 of 51 items passed, 345 s
+    PASS  power        4 of 4 items passed, 416 s
+    PASS  ir           2 of 2 items passed, 779 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=30.898 period_ns=0.833 setup_slack_ns=0.020517 hold_slack_ns=0.011147 ... max_delays_ns=0.833 lane_site_cycles=1728 cell_power_mw=17.114
+    SIGNOFF PASS dslash_tile: 31 passed; not applicable: antenna, levels, record
+    figures: ... power_mw=7.2666 period_ns=0.833 ... cell_power_mw=3.9121
+    SIGNOFF PASS dslash_tile-shift: 31 passed; not applicable: antenna, levels, record
+
+``goals``: ``cell_power_mw`` 17.114 (at most 17.6), ``lane_site_cycles``
+1728, die area 57,977 um2. ``frozen`` against release 1.3's rebuilt final
+DEF (``make release-1.3``, 485 s, sha256 ``2a112922132f...`` equal): 0
+changes of ports, pins, pin order and outline. The views' LEF and pin list
+are release 1.3's byte for byte. ``make final-checks`` passed: floorplan
+(53.59% over the L), scan chains (24, 354 to 367, synchronizers as
+synthesized), scan and reset simulations, targets (54,108 placed instances,
+1.9% SLVT, hold buffers 1.75%, shift edges at least 2,436 ps at SS and 2,461
+ps at FF), the router's reports (0 defects, the 572 notch-edge pin markers
+alone in each of the three reports), spares (53 groups, 901 cells,
+farthest register 29.6 um) and the bumps.
+
+Slack, before and after (``make slack-report``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Setup at SS, ``func``
+     - AC, 1.0 ns
+     - AF, 0.833 ns
+     - AL, 0.833 ns
+   * - Worst slack
+     - +42.4 ps
+     - +33.3 ps
+     - +20.5 ps
+   * - Endpoints under 0 / 50 / 100 ps
+     - 0 / 3 / 215
+     - 0 / 39 / 377
+     - 0 / 312 / 1,417
+   * - Of those under 100 ps, in the lanes
+     - 212
+     - 350
+     - 1,346
+   * - Worst hold at FF
+     - +14.4 ps
+     - +13.8 ps
+     - +11.1 ps
+
+The power price spends the slack that the trial left: the number of
+endpoints within 100 ps rose fourfold while the worst slack stayed at +20 ps
+and SLVT fell from 11.3% to 1.9%. Worst path of each class in run AL:
+
+.. code-block:: text
+
+    class                   endpoints  slack (ps)  startpoint                                      endpoint
+    bank read               15         154.6       u_bank11.u_macro/rd_out[100]                    g_lane[3].u_lane.next_vector[100]$_DFF_P_/D
+    link element fanout     512        25.9        u_link_reader.g_lane[3].element[11]$_DFF_P_/QN  g_lane[3].u_lane.ac_high[18]$_DFF_P_/D
+    multipliers             256        26.6        g_lane[0].u_lane.operand_im[0]$_DFF_P_/QN       g_lane[0].u_lane.bd_low[15]$_DFF_P_/D
+    output renormalization  910        43.4        u_output.a_sum[0][47]$_DFF_P_/QN                u_output.b_shift[3]$_DFF_P_/D
+    fill port               144        72.5        fill_valid                                      u_fill.fill_ready$_DFF_P_/D
+    result port             131        53.5        res_ready                                       u_output.fifo_count[2]$_DFFE_PP_/D
+    pclk to clk crossing    41         508.7       u_cfg_sync.snapshot_pclk[4]$_DFF_P_/QN          u_cfg_sync.cfg_geometry[4]$_DFF_P_/D
+    clk to pclk crossing    23         572.0       u_cfg_sync.status_hold_clk[0]$_DFF_P_/QN        u_cfg_sync.status_idle$_DFF_P_/D
+    other                   17,239     20.5        g_lane[2].u_lane.m2_conj$_DFF_P_/QN             g_lane[2].u_lane.n_product_im[27]$_DFF_P_/D
+
+The worst path is the complex sum of stage M2 from the conjugate flag, then
+the link element's fanout and the multipliers at 26 ps. The crossings keep
+over 500 ps of their 833 ps bound.
+
+Power by class and unit (``make power-report``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - mW at the ``func`` peak
+     - AC scaled to 1.2 GHz
+     - AF
+     - AL
+   * - Flip-flops
+     - 5.44
+     - 5.494
+     - 5.419
+   * - Clock network and gates
+     - 2.91
+     - 2.849
+     - 2.901
+   * - Combinational cells
+     - 8.74
+     - 9.907
+     - 8.795
+   * - Standard cells
+     - 17.09
+     - 18.250
+     - 17.114
+   * - Of them leakage (TT)
+     - 0.21
+     - 0.375
+     - 0.185
+   * - Lanes (4)
+     - 14.38
+     - 15.460
+     - 14.325
+   * - Link reader
+     - 0.74
+     - 0.784
+     - 0.812
+   * - Output stage
+     - 0.27
+     - 0.311
+     - 0.245
+   * - Clock trunk
+     - 0.84
+     - 0.829
+     - 0.823
+   * - Macros (Liberty and added)
+     - 11.42 at 1.0 GHz
+     - 13.792
+     - 13.784
+
+The units' rows of AC are scaled by 1.2 whole (their leakage is small). AL
+lies 0.02 mW above release 1.3 scaled, within the rebuild spread of about
+0.2 mW, so the grade keeps release 1.3's energy a site. The shift
+configuration drew 7.27 mW, 3.91 mW of it in the standard cells (release 1.3:
+6.68 mW and 3.88 mW); the rise is the macros' idle power at 1.2 GHz.
+
+IR drop at the new peaks: 0.89% VDD and 1.07% VSS in ``func`` at 30.9 mW
+(release 1.3: 0.85% and 0.97% at 25.7 mW), 0.21% and 0.21% in ``shift``
+(maps in the Integration notes, section Power, drawn from run AL).
+
+Ports and function
+------------------
+
+The RTL is release 1.3's, so the ports carry release 1.3's transfers. ``make
+port-compare`` now compares the ports with release 1.3's RTL interface by
+interface, as ordered lists of transfers (fill beats, results, completed APB
+transfers, and the values of ``scan_out``), reports each interface's shift in
+cycles of its clock, and fails on any difference of count, value or order.
+On this tree: 48 of 48 interfaces in 12 tests, shift 0 everywhere (3 minutes
+at 2 jobs). Planted, in a scratch tree and not committed: one result word
+changed in one test failed it at that transfer (and the bench failed the run
+too); a register stage on the result port passed 11 of the 12 tests with a
+shift of 1 reported, and failed ``reset_pclk``, whose APB STATUS reads came
+one ``pclk`` later and saw the idle bit at another phase. The tests in
+``tests/ports`` (39) cover the comparison on small dumps, each failure case
+included.
+
+The equivalence proofs hold on the new netlist: ``make equiv`` (three steps,
+EQUIVALENT) and ``make equiv-fault`` (the moved register is caught), and the
+new capture-cycle check, ``make capture-equiv`` and ``make capture-fault``,
+both in ``make ci``. The capture check holds ``test_mode`` at 1 and
+``scan_en`` at 0 in the RTL and in both netlists, compares the RTL with the
+synthesized netlist, and that netlist with a view of the placed netlist in
+which each group clock multiplexer's scan-clock input takes the root clock,
+so that each register is compared on its functional clock through the
+multiplexer's test path, with every clock gate counted as an enable of its
+registers, test enable included. It passes on run AL's placed netlist, and
+on a copy in which one of the output stage's clock gates takes its test
+enable from ``test_mode`` it differs at exactly that gate's three registers
+(``u_output.a_sum[0][23]``, ``a_sum[2][22]``, ``a_sum[2][23]``), where the
+functional steps and the scan check pass the same netlist. Other faults
+tried by hand are on the tools page.
+
+Sign-off's mutants: 29 of 30 and 18 of 20 caught, survivors 3, 101 and 109
+as in release 1.3; coverage 99.3% of lines and 99.2% of branches.
+
+DRC
+---
+
+DRCTEXT
+
+Not checked
+-----------
+
+- Sign-off's ``rtl`` check passed, but rests 883 of its 28,084 compare points
+  (the partial-product registers of stage M1, whose cones synthesis now
+  builds at high effort) on 20,000 random cycles rather than a proof; the
+  project's own equivalence proof covers the same netlist in full.
+- The layout's power pricing of run AH was not traced to its cause.
+- The farthest register lies 29.6 um from a spare group, against the limit
+  of 30 um (release 1.3: 25.6 um).
+- Power excludes glitches and rests on the specification's macro access
+  power; the activity is that of the RTL bench at 0.834 ns.
+- The spread of a rebuild with no change of function (run AA: about 0.2 mW
+  and 5 ps) is kept in mind: AI to AK differ from AF by far more than that,
+  and AJ and AK from each other by less.
