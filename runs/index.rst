@@ -392,3 +392,13 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,812
      - Speed grade 1.2 GHz
+   * - AM
+     - ``31dc727``
+     - ``make signoff THREADS=8`` from a clean clone with the lock beside it (DEF equal to AL's)
+     - +20.5
+     - 0
+     - +11.1 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,812
+     - Speed grade 1.2 GHz

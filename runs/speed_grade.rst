@@ -1,4 +1,4 @@
-Speed grade 1.2 GHz (runs AF to AL)
+Speed grade 1.2 GHz (runs AF to AM)
 ===================================
 
 The 1.2 GHz grade runs the whole ``clk`` domain at 0.833 ns, for HBM3E parts at
@@ -57,6 +57,9 @@ Runs
        byte-identical to AJ's at 6 threads, sha256 ``9d16c4834e6a...``),
        ``make update-views``, both configurations whole with ``--record``
        (``-j 14``), ``make final-checks``, the drc check with seeds 1 to 12
+   * - AM
+     - ``31dc727``
+     - ``make signoff THREADS=8`` from a clean clone with the lock beside it
 
 AI, AJ and AK changed one line of the synthesis script in a scratch tree;
 AJ's line is commit ``e04488b``. AG and AH changed flow scripts in a scratch
@@ -308,6 +311,25 @@ synthesized), scan and reset simulations, targets (54,108 placed instances,
 ps at FF), the router's reports (0 defects, the 572 notch-edge pin markers
 alone in each of the three reports), spares (53 groups, 901 cells,
 farthest register 29.6 um) and the bumps.
+
+Rebuild from a clean checkout (run AM)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` in a clean clone of commit ``31dc727`` with the
+lock beside it rebuilt release 1.3 (``make release-1.3``, 566 s, final DEF
+equal to ``2a112922132f...``) and the grade's layout, byte for byte (final
+DEF sha256 ``9d16c4834e6a...``), built the views, ran both configurations
+whole and the final checks, and ended with exit 0 in 70 minutes::
+
+    release-1.3: final DEF equal to release 1.3's (sha256 2a112922132f9da25ee4a50c63b5474162ba591aef22a6f0297dc013e285a066)
+    SIGNOFF PASS dslash_tile: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dslash_tile-shift: 32 passed; not applicable: antenna, levels
+
+With the record of run AL committed, the ``record`` check applied and passed
+in both. Every figure of both reports equals run AL's but the simulators' run
+times. Later commits change documents and comments alone; a comment in the
+synthesis script (``d52b425``) reran synthesis, which gave the same netlist
+byte for byte, and no later stage reran.
 
 Slack, before and after (``make slack-report``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
