@@ -209,9 +209,11 @@ flip-flops to LVT, and synthesis had mapped the multipliers for speed.
 Decision by class
 -----------------
 
-Every class closes at 0.833 ns at the clock tree with sizing and threshold
-voltage: the multipliers and the link element's fanout at about 35 ps, the
-bank read with 199 ps, the ports with 61 ps and more. No class needs a
+Every class closes at 0.833 ns with sizing and threshold voltage: at the
+clock tree the flow's timing missed by 10.2 ps at 6 endpoints, the repair on
+the global routes met it, and at sign-off the multipliers and the link
+element's fanout kept about 35 ps, the bank read 199 ps and the ports 61 ps
+and more. No class needs a
 pipeline stage, a move of macros or regions, or a multicycle path. A
 pipeline stage in the lanes or at a port would also move the result transfers
 by a cycle or more, and a planted one-cycle delay of the result port changed the STATUS words that
@@ -481,7 +483,61 @@ as in release 1.3; coverage 99.3% of lines and 99.2% of branches.
 DRC
 ---
 
-DRCTEXT
+Sign-off's drc check judges a draw of 124 of the die's 616 windows in a run.
+The whole run AL drew seed 0, and seeds 1 to 12 ran as ``--only drc`` runs of
+their own on run AL's GDS (one or two threads each, 30 to 78 minutes each,
+side by side), tabulated by ``make drc-table`` (``scripts/drc_draws.py``;
+the tables below are its output). Together the thirteen draws judged 345 of
+the 544 windows that hold layout, with 0 judged markers in every draw; they
+hold 87.5% of the signal and clock wiring and 99.3% of the standard-cell
+area. The 199 windows no draw judged hold 69.9 mm of signal wiring (12.9%),
+36 mm of it over or beside the macros, 17.6 mm among standard cells, 9.7 mm in
+channels and 6.6 mm at the die's and the notch's edges.
+The router's own reports hold the 572 notch-edge pin markers alone
+(``make route-report``, in ``make final-checks``).
+
+.. table:: drc draws on ``build/flow/final/dslash_tile.gds`` (sha256 20fd43102e3ae7aa), 616 windows of 9.782 x 9.622 um, 544 of them holding layout
+
+   ====  =====  ======  =====  ===  ======  =====  =====  ========  =========  ==========  ===========  =============================
+   seed  drawn  layout  empty  new  judged  stock  union  new_wire  new_cells  union_wire  union_cells  run
+   ====  =====  ======  =====  ===  ======  =====  =====  ========  =========  ==========  ===========  =============================
+   0     124    120     4      120  0       90668  120    48.6      64.1       48.6        64.1         ``build/signoff/dslash_tile``
+   1     124    120     4      52   0       92927  172    16.8      21.5       65.4        85.5         ``build/signoff/drc_seed_1``
+   2     124    124     0      34   0       93301  206    6.5       6.8        71.9        92.4         ``build/signoff/drc_seed_2``
+   3     124    121     3      25   0       91957  231    3.6       2.6        75.6        95.0         ``build/signoff/drc_seed_3``
+   4     124    123     1      12   0       95010  243    1.6       1.0        77.2        96.0         ``build/signoff/drc_seed_4``
+   5     124    118     6      16   0       89555  259    1.8       1.0        79.0        97.0         ``build/signoff/drc_seed_5``
+   6     124    122     2      13   0       93486  272    1.4       0.3        80.5        97.4         ``build/signoff/drc_seed_6``
+   7     124    124     0      15   0       94004  287    1.9       0.5        82.4        97.9         ``build/signoff/drc_seed_7``
+   8     124    123     1      13   0       93205  300    1.2       0.0        83.5        98.0         ``build/signoff/drc_seed_8``
+   9     124    122     2      15   0       94453  315    0.9       0.3        84.4        98.3         ``build/signoff/drc_seed_9``
+   10    124    123     1      10   0       93808  325    1.2       0.4        85.6        98.7         ``build/signoff/drc_seed_10``
+   11    124    122     2      9    0       93505  334    1.0       0.1        86.6        98.9         ``build/signoff/drc_seed_11``
+   12    124    121     3      11   0       92773  345    0.9       0.4        87.5        99.3         ``build/signoff/drc_seed_12``
+   ====  =====  ======  =====  ===  ======  =====  =====  ========  =========  ==========  ===========  =============================
+
+.. table:: what the windows hold in ``build/flow/final/dslash_tile.def``: 542.8 mm of signal and 21.3 mm of clock wiring, 7342 um2 of standard cells
+
+   =======  =================  =====  =========  ========  ========  =======  =========  =======  ========  ========  ==========  =========
+   windows  class              count  signal_mm  signal_%  clock_mm  clock_%  cells_um2  cells_%  fill_um2  taps_um2  macros_um2  supply_mm
+   =======  =================  =====  =========  ========  ========  =======  =========  =======  ========  ========  ==========  =========
+   judged   all                345    472.9      87.1      20.7      97.0     7289       99.3     12089     148       9567        190.7
+   undrawn  macro interior     41     18.0       3.3       0.0       0.2      0          0.0      0         0         3845        7.1
+   undrawn  die or notch edge  40     6.6        1.2       0.1       0.4      5          0.1      1214      20        1391        13.4
+   undrawn  channel            18     9.7        1.8       0.2       0.7      29         0.4      1606      9         0           14.4
+   undrawn  macro edge         45     18.0       3.3       0.3       1.2      11         0.1      355       23        3455        10.4
+   undrawn  standard cells     55     17.6       3.2       0.1       0.5      8          0.1      5012      11        0           44.2
+   undrawn  all                199    69.9       12.9      0.6       3.0      53         0.7      8187      63        8691        89.5
+   layout   all                544    542.8      100.0     21.3      100.0    7342       100.0    20276     211       18258       280.2
+   =======  =================  =====  =========  ========  ========  =======  =========  =======  ========  ========  ==========  =========
+
+union: 345 of the 544 windows that hold layout (63.4%), 616 windows on the die, over 13 draws with 0 judged markers
+
+29 windows drawn in all hold nothing of the layout, as in the notch, and are cut as their nearest tap alone
+
+new_wire and union_wire are percent of the signal and clock wire length, new_cells and union_cells percent of the standard-cell area without fill and taps, counted by the part of each wire or cell inside a window
+
+an undrawn window is a macro interior when macros (abutted ones joined) cover it, a die or notch edge when it touches the outline, a channel when its centre lies in a gap under 20 um between macros, a macro edge when it overlaps a macro, and standard cells otherwise, taken in that order
 
 Not checked
 -----------
@@ -490,6 +546,9 @@ Not checked
   (the partial-product registers of stage M1, whose cones synthesis now
   builds at high effort) on 20,000 random cycles rather than a proof; the
   project's own equivalence proof covers the same netlist in full.
+- The drc check judged 345 of the 544 windows that hold layout over 13
+  draws; 12.9% of the signal wiring lies in windows that no draw judged
+  (section DRC).
 - The layout's power pricing of run AH was not traced to its cause.
 - The farthest register lies 29.6 um from a spare group, against the limit
   of 30 um (release 1.3: 25.6 um).
