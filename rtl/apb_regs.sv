@@ -27,7 +27,7 @@ module apb_regs
   localparam logic [9:0] LINK_SCALE_WORD = 10'h002;
   localparam logic [9:0] STATUS_WORD = 10'h003;
 
-  localparam logic [7:0] VERSION = 8'h04;
+  localparam logic [7:0] VERSION = 8'h05;
   localparam logic [15:0] GEOMETRY_RESET = 16'h2222;
   localparam logic [15:0] LINK_SCALE_RESET = 16'h0000;
 

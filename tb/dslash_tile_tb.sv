@@ -20,7 +20,7 @@ module dslash_tile_tb;
   localparam int LOAD_WINDOW_AFTER = 16;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
-  localparam logic [23:0] ID_UPPER = 24'h4453_04;
+  localparam logic [23:0] ID_UPPER = 24'h4453_05;
   localparam logic [11:0] ADDR_GEOMETRY = 12'h004;
   localparam logic [11:0] ADDR_LINK_SCALE = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;

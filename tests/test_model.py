@@ -269,7 +269,7 @@ REGISTER_WORDS = [model.ID_OFFSET, model.GEOMETRY_OFFSET, model.LINK_SCALE_OFFSE
 
 def test_id_reads_version_and_lanes():
     for lanes in (3, 4, 6):
-        assert model.DslashTile(lanes).apb_read(model.ID_OFFSET) == (0x4453_0400 | lanes, False)
+        assert model.DslashTile(lanes).apb_read(model.ID_OFFSET) == (0x4453_0500 | lanes, False)
 
 
 def programmed_tile():
