@@ -292,10 +292,38 @@ def show(value):
     return value
 
 
-def compare(ours, theirs):
-    # the shift range and None, or None and the first difference
+def version_read(mine, other, version):
+    # whether two transfers differ only in the version field of an ID read: a read of offset 0 that is not refused,
+    # with apb_prdata[15:8] the release's value on the release's side and the current value on the current side
+    if version is None:
+        return False
+    release_value, current_value = version
+    mine, other = dict(mine), dict(other)
+    if set(mine) != set(other) or "apb_prdata" not in mine:
+        return False
+    for side in (mine, other):
+        if side.get("apb_pwrite") != "0" or side.get("apb_pslverr") != "0" or set(side.get("apb_paddr", "1")) != {"0"}:
+            return False
+    if any(mine[name] != other[name] for name in mine if name != "apb_prdata"):
+        return False
+    ours, theirs = mine["apb_prdata"], other["apb_prdata"]
+    if len(ours) < 16 or len(ours) != len(theirs):
+        return False
+    field = slice(len(ours) - 16, len(ours) - 8)
+    if ours[:field.start] + ours[field.stop:] != theirs[:field.start] + theirs[field.stop:]:
+        return False
+    return (all(bit in "01" for bit in ours[field] + theirs[field])
+            and int(ours[field], 2) == current_value and int(theirs[field], 2) == release_value)
+
+
+def compare(ours, theirs, version=None):
+    # the shift range, the number of ID reads that differ in the version field alone, and None;
+    # or None, that number and the first other difference
+    accepted = 0
     for number, ((cycle, mine), (other_cycle, other)) in enumerate(zip(ours, theirs), 1):
-        if mine != other:
+        if mine != other and version_read(mine, other, version):
+            accepted += 1
+        elif mine != other:
             mine, other = dict(mine), dict(other)
             names = list(mine) + [name for name in other if name not in mine]
             fields = ", ".join(f"{name} current {show(mine.get(name))}, release {show(other.get(name))}"
@@ -303,14 +331,15 @@ def compare(ours, theirs):
             found = f"transfer {number} at cycle {cycle} (release {other_cycle}): {fields}"
             if len(ours) != len(theirs):
                 found += f"; {len(ours)} transfers, release {len(theirs)}"
-            return None, found
+            return None, accepted, found
     counts = f"{len(ours)} transfers, release {len(theirs)}"
     if len(ours) > len(theirs):
-        return None, f"{counts}: transfer {len(theirs) + 1} at cycle {ours[len(theirs)][0]} is extra"
+        return None, accepted, f"{counts}: transfer {len(theirs) + 1} at cycle {ours[len(theirs)][0]} is extra"
     if len(ours) < len(theirs):
-        return None, f"{counts}: the release's transfer {len(ours) + 1} at cycle {theirs[len(ours)][0]} is missing"
+        return None, accepted, (f"{counts}: the release's transfer {len(ours) + 1} at cycle {theirs[len(ours)][0]}"
+                                " is missing")
     shifts = [cycle - other for (cycle, _), (other, _) in zip(ours, theirs)]
-    return (min(shifts), max(shifts)) if shifts else None, None
+    return (min(shifts), max(shifts)) if shifts else None, accepted, None
 
 
 def bench_passed(path):
@@ -331,6 +360,11 @@ def main():
     parser.add_argument("--current", required=True, help="folder of TEST.vcd and TEST.log of the current RTL")
     parser.add_argument("--release", required=True, help="folder of TEST.vcd and TEST.log of the release RTL")
     parser.add_argument("--summary")
+    parser.add_argument("--version", nargs=2, metavar=("RELEASE", "CURRENT"), type=lambda text: int(text, 0),
+                        help="accept ID reads whose version field, apb_prdata[15:8], is RELEASE in the release's"
+                             " dumps and CURRENT in the current ones, and require at least one")
+    parser.add_argument("--max-shift", type=int,
+                        help="fail an interface whose transfers come more than this many cycles from the release's")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     arguments = parser.parse_args()
 
@@ -362,6 +396,7 @@ def main():
     width = max(len(test) for test in arguments.tests)
     lines = [f"{'test':{width}}  interface  clock  transfers  shift min  max  result"]
     passed = 0
+    versions = 0
     for number, test in enumerate(arguments.tests):
         (current, current_error), (release, release_error) = loaded[2 * number:2 * number + 2]
         unread = [error for error in (current_error, release_error) if error is not None]
@@ -373,9 +408,17 @@ def main():
                 unknown = sum(record[0][0] in handshake for _, record in current[name])
                 count = len(current[name])
                 note = f", {unknown} with an unknown handshake" if unknown else ""
-                shift, found = compare(current[name], release[name])
+                shift, accepted, found = compare(current[name], release[name], arguments.version)
+                versions += accepted
+                if accepted:
+                    note += (f", {accepted} ID reads with version {arguments.version[1]:#04x}"
+                             f" for the release's {arguments.version[0]:#04x}")
+                if found is None and shift is not None and arguments.max_shift is not None \
+                        and max(abs(shift[0]), abs(shift[1])) > arguments.max_shift:
+                    found = f"shifted {shift[0]} to {shift[1]} cycles, at most {arguments.max_shift} allowed"
             reasons = problems[test] + unread + ([found] if found else [])
-            low, high = ("-", "-") if shift is None or reasons else shift
+            # the shift is shown where the transfers matched, so that a run which failed shows how far it moved
+            low, high = ("-", "-") if shift is None or problems[test] or unread else shift
             result = f"FAIL, {'; '.join(reasons)}" if reasons else f"PASS{note}"
             passed += not reasons
             lines.append(f"{test:{width}}  {name:9}  {clock:5}  {count:>9}  {low:>9}  {high:>3}  {result}")
@@ -384,6 +427,16 @@ def main():
     verdict = "PASS" if passed == total else "FAIL"
     lines.append(f"port-compare {verdict}: {passed} of {total} interfaces in {len(arguments.tests)} tests"
                  f" carry the release's transfers in order at the ports of {arguments.module}")
+    if arguments.max_shift is not None:
+        lines.append(f"port-compare: transfers at most {arguments.max_shift} cycles from the release's")
+    if arguments.version is not None:
+        # an accepted difference that no test shows leaves the version change untested
+        expected = f"{arguments.version[0]:#04x} to {arguments.version[1]:#04x}"
+        if versions == 0:
+            verdict = "FAIL"
+            lines.append(f"port-compare FAIL: no ID read shows the version change {expected}")
+        else:
+            lines.append(f"port-compare: {versions} ID reads differ in the version field alone, {expected}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.summary:

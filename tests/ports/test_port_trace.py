@@ -54,7 +54,7 @@ APB = {3: (1, 0x4, 0x5a, 0), 6: (0, 0x4, 0x5a, 0), 9: (0, 0xe, 0x00, 1)}
 CYCLES = 18
 
 
-def scene(fills=FILLS, results=RESULTS, apb=APB, scan=None, extra=None):
+def scene(fills=FILLS, results=RESULTS, apb=APB, scan=None, extra=None, widths=WIDTHS):
     # values of each clk and pclk cycle, set half a period before the cycle's rising edge; both resets are low
     # for the first two cycles, the fill port waits a cycle before the beat at 7, and res_valid waits at 12
     cycles = []
@@ -79,7 +79,7 @@ def scene(fills=FILLS, results=RESULTS, apb=APB, scan=None, extra=None):
         cycles.append(values)
 
     lines = ["$timescale 1ps $end", "$scope module tb $end", "$var reg 1 ~ busy $end", "$scope module dut $end"]
-    lines += [f"$var wire {WIDTHS.get(name, 1)} {code} {name} $end" for name, code in CODES.items()]
+    lines += [f"$var wire {widths.get(name, 1)} {code} {name} $end" for name, code in CODES.items()]
     lines += ["$var reg 1 ~ busy $end", "$upscope $end", "$upscope $end", "$enddefinitions $end"]
     previous = {}
     for cycle, values in enumerate(cycles):
@@ -91,7 +91,7 @@ def scene(fills=FILLS, results=RESULTS, apb=APB, scan=None, extra=None):
                 continue
             if isinstance(value, int):
                 value = f"{value:b}"
-            lines.append(f"b{value} {CODES[name]}" if WIDTHS.get(name, 1) > 1 else f"{value}{CODES[name]}")
+            lines.append(f"b{value} {CODES[name]}" if widths.get(name, 1) > 1 else f"{value}{CODES[name]}")
         lines += [f"0{CODES['clk']}", f"0{CODES['pclk']}"] if cycle == 0 else []
         lines += ["$end"] if cycle == 0 else []
         lines += [f"#{10 * cycle + 5}", f"1{CODES['clk']}", f"1{CODES['pclk']}", f"#{10 * cycle + 9}",
@@ -113,7 +113,7 @@ def write_side(folder, dump, test="alpha", log="run alpha\nBENCH PASS\n"):
         (folder / f"{test}.log").write_text(log)
 
 
-def run(tmp_path, current=None, release=None, tests=("alpha",), header=HEADER, other_header=None):
+def run(tmp_path, current=None, release=None, tests=("alpha",), header=HEADER, other_header=None, options=()):
     if current is not None:
         write_side(tmp_path / "current", current)
     if release is not None:
@@ -123,7 +123,7 @@ def run(tmp_path, current=None, release=None, tests=("alpha",), header=HEADER, o
     return subprocess.run([sys.executable, str(SCRIPT), *tests, "--module", "tile", "--scope", "tb.dut",
                            "--header", str(tmp_path / "tile.sv"), "--header", str(tmp_path / "other.sv"),
                            "--current", str(tmp_path / "current"), "--release", str(tmp_path / "release"),
-                           "--summary", str(tmp_path / "out" / "summary.txt")],
+                           "--summary", str(tmp_path / "out" / "summary.txt"), *options],
                           capture_output=True, text=True)
 
 
@@ -332,3 +332,89 @@ def test_header_without_an_interface_port_stops(tmp_path):
     result = run(tmp_path, scene(), scene(), header=HEADER.replace("  output logic apb_pslverr,\n", ""))
     assert result.returncode == 1
     assert "the interfaces need port apb_pslverr, which the header lacks" in result.stderr
+
+
+# the version field: apb_prdata[15:8] of a read of offset 0 that is not refused
+WIDE_HEADER = HEADER.replace("output logic [7:0] apb_prdata", "output logic [15:0] apb_prdata")
+WIDE = WIDTHS | {"apb_prdata": 16}
+ID_READS = {3: (1, 0x4, 0x5a, 0), 6: (0, 0x0, 0x0404, 0), 9: (0, 0xe, 0x00, 1), 12: (0, 0x0, 0x0404, 0)}
+VERSION = ("--version", "0x04", "0x05")
+
+
+def id_scene(reads, apb=None, **arguments):
+    table = dict(apb or ID_READS)
+    for cycle, data in reads.items():
+        table[cycle] = table[cycle][:2] + (data,) + table[cycle][3:]
+    return scene(apb=table, widths=WIDE, **arguments)
+
+
+def version_run(tmp_path, current, release, options=VERSION):
+    return run(tmp_path, current, release, header=WIDE_HEADER, options=options)
+
+
+def test_version_change_in_id_reads_passes_and_is_counted(tmp_path):
+    result = version_run(tmp_path, id_scene({6: 0x0504, 12: 0x0504}), id_scene({}))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert line(result, "apb").endswith("PASS, 2 ID reads with version 0x05 for the release's 0x04")
+    assert result.stdout.splitlines()[-1] == "port-compare: 2 ID reads differ in the version field alone, 0x04 to 0x05"
+
+
+def test_version_change_without_the_option_fails(tmp_path):
+    result = version_run(tmp_path, id_scene({6: 0x0504}), id_scene({}), options=())
+    assert result.returncode == 1
+    assert line(result, "apb").endswith("FAIL, transfer 2 at cycle 7 (release 7): apb_prdata current 'h0504, release 'h0404")
+
+
+@pytest.mark.parametrize("data, message", [
+    # another bit of the same read, beside the version field and within it
+    (0x0505, "apb_prdata current 'h0505, release 'h0404"),
+    (0x1504, "apb_prdata current 'h1504, release 'h0404"),
+    # another version
+    (0x0604, "apb_prdata current 'h0604, release 'h0404"),
+])
+def test_other_changes_of_an_id_read_fail(tmp_path, data, message):
+    result = version_run(tmp_path, id_scene({6: 0x0504, 12: data}), id_scene({}))
+    assert result.returncode == 1
+    assert line(result, "apb").endswith(f"FAIL, transfer 4 at cycle 13 (release 13): {message}")
+
+
+def test_version_change_outside_an_id_read_fails(tmp_path):
+    # the same data read from offset 4, and from offset 0 when the read is refused
+    for offset, error in ((0x4, 0), (0x0, 1)):
+        reads = ID_READS | {12: (0, offset, 0x0404, error)}
+        current = id_scene({6: 0x0504, 12: 0x0504}, apb=reads)
+        result = version_run(tmp_path / f"{offset}_{error}", current, id_scene({}, apb=reads))
+        assert result.returncode == 1
+        assert line(result, "apb").endswith("FAIL, transfer 4 at cycle 13 (release 13): apb_prdata current 'h0504,"
+                                            " release 'h0404")
+
+
+def test_version_option_without_a_changed_id_read_fails(tmp_path):
+    result = version_run(tmp_path, id_scene({}), id_scene({}))
+    assert result.returncode == 1
+    assert line(result, "apb").endswith("PASS")
+    assert result.stdout.splitlines()[-1] == "port-compare FAIL: no ID read shows the version change 0x04 to 0x05"
+
+
+def test_transfer_later_by_a_cycle_fails_with_a_shift_limit(tmp_path):
+    # one cycle of pready low in the access phase of the ID read set up at 6, which then ends at 8, and the
+    # transfers after it a cycle later
+    later = {cycle + (cycle >= 6): value for cycle, value in ID_READS.items()}
+    wait = {6: {"apb_psel": 1, "apb_penable": 0, "apb_pwrite": 0, "apb_paddr": 0}, 7: {"apb_penable": 1}}
+    current = id_scene({7: 0x0504, 10: 0x00, 13: 0x0504}, apb=later, extra=wait)
+    options = (*VERSION, "--max-shift", "0")
+    result = version_run(tmp_path, current, id_scene({}), options=options)
+    assert result.returncode == 1
+    assert line(result, "apb").split()[3:] == ["4", "0", "1", "FAIL,", "shifted", "0", "to", "1", "cycles,", "at",
+                                               "most", "0", "allowed"]
+    assert line(result, "fill").endswith("PASS")
+    # the same dumps without the limit pass with the shift reported
+    result = version_run(tmp_path / "free", current, id_scene({}))
+    assert result.returncode == 0, result.stdout
+    assert line(result, "apb").split()[3:6] == ["4", "0", "1"]
+
+
+def test_equal_dumps_pass_with_a_shift_limit(tmp_path):
+    result = run(tmp_path, scene(), scene(), options=("--max-shift", "0"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "port-compare: transfers at most 0 cycles from the release's"
