@@ -45,7 +45,7 @@ $(ACTIVITY_VCD): $(HASH)/activity.sha
 	@grep -q "^BENCH PASS" $(LOGS)/activity.log || { echo "activity: the workload test did not pass"; exit 1; }
 
 $(HASH)/synth.sha: $(ACTIVITY_VCD) FORCE
-	@$(call update_hash,$(RTL) $(SYNTH_SCRIPT) constraints/func.sdc $(ACTIVITY_VCD))
+	@$(call update_hash,$(RTL) $(SYNTH_INPUTS) constraints/func.sdc $(ACTIVITY_VCD))
 
 $(HASH)/floorplan.sha: $(NETLIST) FORCE
 	@$(call update_hash,$(NETLIST) flow/setup.tcl flow/floorplan.tcl $(SCAN_SCRIPTS) constraints/func.sdc)
