@@ -21,9 +21,10 @@ Clocks
    * - ``clk``
      - 0.833 ns
      - The chip's HBM controller clock, which also clocks the fill and result
-       streams. Core, fill and result ports. 1.2 GHz in this grade, for
-       HBM3E at 9.6 Gb/s; release 1.3, the 1.0 GHz grade for 8.0 Gb/s
-       parts, runs it at 1.0 ns with the same ports, pins and latencies.
+       streams. Core, fill and result ports. 1.2 GHz in release 1.4, for
+       HBM3E at 9.6 Gb/s; release 1.3, the 1.0 GHz part for 8.0 Gb/s
+       parts, runs it at 1.0 ns with the same ports, pins and latencies in
+       cycles.
    * - ``pclk``
      - 10 ns
      - The chip's APB clock, asynchronous to ``clk``. APB registers.
@@ -32,12 +33,48 @@ Clocks
      - The test controller, one clock for each of the four register groups.
        They are used only while ``test_mode`` is 1.
 
-Release 1.3 is the 1.0 GHz grade of the tile and this tree builds the 1.2 GHz
-grade. They share the ports, pins, pin order, outline, LEF abstract and pin
-list, and every latency and throughput in ``clk`` cycles (Tile interface), so
-a top level takes either without change; only their timing models differ.
-The fill and result budgets stay at 400 ps outside the tile, 48% of the
-1.2 GHz cycle, because the router is adjacent.
+Release 1.4 is the current release, the 1.2 GHz part, and release 1.3 the
+1.0 GHz part. They share the ports, pins, pin order, outline, LEF abstract and
+pin list, and every latency and throughput in ``clk`` cycles (Tile interface),
+so a top level takes either without change; only their timing models differ.
+Release 1.4 is timed with ``clk`` at 0.833 ns and ``pclk`` and the scan clocks
+at 10 ns, and the views in ``views/`` (section Hand-off views) are release
+1.4's; release 1.3's views, timed with ``clk`` at 1.0 ns, are those of its
+commit ``a1691a8``. The ID register's version field tells the two apart on
+the chip: 0x05 is release 1.4, 0x04 release 1.3 (Tile interface, section ID
+version field). The fill and result budgets stay at 400 ps outside the tile,
+48% of the 1.2 GHz cycle, because the router is adjacent.
+
+.. list-table:: Release 1.4's latencies at 0.833 ns (cycle counts of the Tile interface)
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Interval
+     - Cycles
+     - Time
+   * - Site interval at LANES = 4 (throughput conditions met)
+     - 432 ``clk``
+     - 360 ns
+   * - One group of LANES RHS (144 link elements)
+     - 144 ``clk``
+     - 120 ns
+   * - Shortest fill of a link set (36 LINK beats, each written in two
+       cycles)
+     - 72 ``clk``
+     - 60 ns
+   * - Shortest ``rst_n`` pulse
+     - 4 ``clk``
+     - 3.3 ns
+   * - Shortest ``presetn`` pulse
+     - 4 ``pclk``
+     - 40 ns
+   * - From an APB write's access phase to a SWEEP that is sure to apply it
+     - 12 ``pclk``
+     - 120 ns
+   * - Clock insertion delay at the ``clk`` pin, SS / TT / FF (timing
+       models, rising edge, min to max)
+     - -
+     - 260 to 345, 194 to 256, 157 to 207 ps
 
 In functional use (``test_mode`` = 0) the scan clocks are not used and may be
 held low. In shift the test controller drives the four scan clocks separately,
@@ -168,12 +205,12 @@ Power
 The functional peak is the full twelve-RHS batch on random data, and the shift
 peak is shifting random patterns. The static drop is judged at SS, 0.63 V, at
 the peak power of each mode, against 2.4% per rail (3% at 1.25 times the
-peak). The figures below are those of run AL, the layout of the 1.2 GHz
-grade, and the maps are drawn by ``make ir-maps`` from the voltage files of
-its two sign-off runs, with both rails on one colour scale, the bump feed
+peak). The figures below are those of run AO, the layout of release 1.4,
+and the maps are drawn by ``make ir-maps`` from the voltage files of its two
+sign-off runs, with both rails on one colour scale, the bump feed
 points and the worst point marked. The macro power is taken at 1.2 GHz
 (specification, section Power grid and IR drop; ``make macro-power``).
-Release 1.3, the 1.0 GHz grade, drew 25.7 mW in ``func`` (14.3 mW of it in
+Release 1.3, the 1.0 GHz part, drew 25.7 mW in ``func`` (14.3 mW of it in
 the standard cells, 11.4 mW macros, drop 0.85% VDD and 0.97% VSS) and 6.7 mW
 in ``shift`` (drop 0.21%), record "Release 1.3".
 
@@ -186,19 +223,19 @@ in ``shift`` (drop 0.21%), record "Release 1.3".
      - VDD worst drop
      - VSS worst drop
    * - ``func``
-     - 30.9 mW (13.8 mW of it macros, 17.1 mW standard cells, 2.0 mW
+     - 31.3 mW (13.8 mW of it macros, 17.6 mW standard cells, 2.1 mW
        leakage)
-     - 5.62 mV (0.89%) at (80.5, 39.2) um, a clock leaf buffer
-     - 6.74 mV (1.07%) at (80.5, 70.7) um, a repair buffer among the
-       lanes
+     - 6.61 mV (1.05%) at (158.3, 86.1) um, a delay cell on a bank's clock
+       gate
+     - 7.12 mV (1.13%) at (80.3, 69.7) um, a logic cell among the lanes
    * - ``shift``
-     - 7.3 mW (3.4 mW of it macros, idle at 0.24 mW each)
-     - 1.32 mV (0.21%) at (214.8, 119.6) um, a clock buffer
-     - 1.32 mV (0.21%) at (177.6, 117.2) um, beside a clock buffer
+     - 7.4 mW (3.4 mW of it macros, idle at 0.24 mW each)
+     - 1.30 mV (0.21%) at (221.3, 120.2) um, a clock leaf buffer
+     - 1.30 mV (0.21%) at (167.7, 122.6) um, a clock buffer
 
 The power window of ``func`` runs from 3,301 to 9,787 ns of the workload,
 all twelve RHS computing, and that of ``shift`` from 3,341 to 6,341 ns of
-shifting random patterns, with ``clk`` at 0.833 ns. The drop is at most 1.07%
+shifting random patterns, with ``clk`` at 0.833 ns. The drop is at most 1.13%
 against the limit of 2.4%. The macro power is the specification's figure for
 each macro access, added to the Liberty's, so the figures are estimates.
 
@@ -344,11 +381,11 @@ that the constraints give. A port under set_max_delay is compared with the
 ordinary check against its capturing register, as in the model. The check
 also fails on a missing view, a port it cannot find, a line it cannot parse,
 a lost exception reason and a port budget that differs from the
-specification's. On the views of run AL (the 1.2 GHz grade) every port sat
-at its DEF pin, and the largest difference between a model and the flat
-timing was 1.09 ps (``shift`` at SS, ``scan_out[15]``); in ``func`` it was
-0.72 ps. The LEF and the pin list are release 1.3's byte for byte, so the
-two grades share one abstract and differ in their timing models alone.
+specification's. On the views of run AO (release 1.4) every port sat at
+its DEF pin, and the largest difference between a model and the flat timing
+was 1.45 ps (``shift`` at SS, ``scan_out[11]``); in ``func`` it was 0.74 ps.
+The LEF and the pin list are release 1.3's byte for byte, so the two
+releases share one abstract and differ in their timing models alone.
 
 Any figure on a path through the SRAM macros rests on their typical-only
 Liberty and is an estimate.

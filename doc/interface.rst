@@ -489,7 +489,7 @@ write, at every offset (see the refused cases below).
    * - 0x000
      - ID
      - RO
-     - 0x4453_04LL
+     - 0x4453_05LL
      - [31:16] 0x4453, [15:8] version, [7:0] LANES
    * - 0x004
      - GEOMETRY
@@ -528,6 +528,9 @@ that changes the layout.
      - The same tie cells, bit 0 rewired from its low to its high cell
    * - 1.3, an all-layer layout of the 1.2 function with lower power
      - 0x04
+     - The same tie cells, placed anew with the layout
+   * - 1.4, an all-layer layout of the 1.3 function at 1.2 GHz
+     - 0x05
      - The same tie cells, placed anew with the layout
 
 Each version bit has a high and a low tie cell beside the APB registers

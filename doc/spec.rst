@@ -6,8 +6,8 @@ twelve right-hand sides (RHS) at once, so that each link set fetched from HBM
 serves twelve vectors. The accelerator carries 64 tiles. Each tile is built in
 ASAP7 at 1.0 GHz as one flat level named ``dslash_tile``, with fourteen SRAM
 macros and about 53,000 placed instances. It comes in two speed grades of one
-RTL, outline and pin order: release 1.3 is the 1.0 GHz grade, and the 1.2 GHz
-grade runs ``clk`` at 0.833 ns (section Speed grades). The ports, the registers and the
+RTL, outline and pin order: release 1.3 is the 1.0 GHz grade, and release 1.4,
+the 1.2 GHz grade, runs ``clk`` at 0.833 ns (section Speed grades). The ports, the registers and the
 computation bit for bit are defined in the Tile interface. This document
 describes how the tile is built.
 
@@ -57,13 +57,16 @@ Speed grades
    * - 1.2 GHz
      - 0.833 ns
      - 9.6 Gb/s
-     - The current tree: the RTL of release 1.3 with ``clk`` at 0.833 ns in
-       the constraints and the bench, synthesis at high effort with a higher
-       price on power, and release 1.3's outline, pins and pin order
+     - Release 1.4, the current tree: the RTL of release 1.3 with ID version
+       0x05, ``clk`` at 0.833 ns in the constraints and the bench, synthesis
+       at high effort with a higher price on power that builds its operators
+       as the grade's first layout did, and release 1.3's outline, pins and
+       pin order
 
 Both grades have the same ports, pin order, outline, registers, latencies and
 throughput (432 cycles a site at LANES = 4, which is 360 ns at 1.2 GHz), so
-the top level that places 64 tiles takes either grade unchanged. Every other
+the top level that places 64 tiles takes either grade unchanged; the ID
+register's version field tells them apart (0x04 and 0x05). Every other
 target of this specification holds at both. The standard-cell power budget of
 the 1.2 GHz grade is release 1.3's 14.7 mW scaled to 1.2 GHz, 17.6 mW, the same
 energy a site. Timing budgets below are given at 0.833 ns. The closure of the
@@ -922,6 +925,12 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
        0.833 ns clock with 1.9% SLVT and 1.1 mW less power than release
        1.3's setting does at that clock (run AF: 11.3% SLVT). The count
        stays within 5% of the plan.
+   * - Run AO, release 1.4
+     - 54,909
+     - The grade with ID version 0x05. Synthesis builds its operators as
+       run AL's did: without that, the version value alone left the lanes'
+       arithmetic built otherwise, and run AN came to 55,794, over the
+       plan. The count stays within 5% of the plan.
 
 LANES = 3 would land near 43,000, so LANES = 4 stays. A count is never a
 reason to keep redundant logic or to add any.
