@@ -402,3 +402,43 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,812
      - Speed grade 1.2 GHz
+   * - AN
+     - ``f0df2fd``
+     - ID version 0x05 alone on AL's files, ``make gds THREADS=8``, views, both sign-off runs whole with ``--record``, final checks (placed instances over the target)
+     - +22.2
+     - 0
+     - +14.0 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,926
+     - Release 1.4
+   * - AO
+     - ``cfeb699``
+     - AN with synthesis following AL's operator choices, ``make gds THREADS=8``, views, both sign-off runs whole with ``--record``, final checks, drc draws
+     - +4.5
+     - 0
+     - +9.2 (FF, ``capture``)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,879
+     - Release 1.4
+   * - AP
+     - ``c0a5725``
+     - Both sign-off runs with ``--release`` on AO's layout
+     - +4.5
+     - 0
+     - +9.2 (FF, ``capture``)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,879
+     - Release 1.4
+   * - AQ
+     - ``c0a5725``
+     - ``make signoff THREADS=8`` from a clean clone with the lock beside it (DEF equal to AO's)
+     - +4.5
+     - 0
+     - +9.2 (FF, ``capture``)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,879
+     - Release 1.4
