@@ -80,9 +80,11 @@ max = 1728
 figure = "die_area_um2"
 max = 59200
 
-# the standard cells' power at the func peak, macros aside: release 1.3's budget of
-# 14.7 mW at 1.0 GHz scaled to 1.2 GHz, the same energy a site
+# the standard cells' power at the func peak, macros aside: the budget of 17.6 mW
+# (release 1.3's 14.7 mW at 1.0 GHz scaled to 1.2 GHz, the same energy a site) less
+# 0.47 mW, the spread of three layouts of one function at 1.2 GHz, so that a rebuild
+# keeps the budget
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 17.6
+max = 17.1
