@@ -117,11 +117,11 @@ FINAL_NETLIST := $(FINAL)/dslash_tile.v
 SCAN_CHECK_OPTIONS := --synthesized $(NETLIST) --crossings signoff/implementation.toml
 SIGNOFF_RUNS := dslash_tile dslash_tile-shift
 
-# sign-off: the earlier releases rebuilt from their own commits (1.1 and its metal-only change 1.2, then 1.3, whose
-# final DEF the frozen check compares the hand-off interface with), the layout of the current RTL and its GDS, then
-# the views first, because the rebuilt check holds the committed ones to them, then each configuration whole, one at
-# a time, and the project's own checks
-signoff: $(RELEASE_1_2_STAMP) $(RELEASE_1_3_STAMP) $(FINAL)/dslash_tile.gds $(NETLIST)
+# sign-off: the earlier releases rebuilt from their own commits (1.1 and its metal-only change 1.2, 1.3, then 1.4,
+# whose final DEF the frozen check compares the hand-off interface with), the layout of the current files and its GDS,
+# then the views first, because the rebuilt check holds the committed ones to them, then each configuration whole, one
+# at a time, and the project's own checks
+signoff: $(RELEASE_1_2_STAMP) $(RELEASE_1_3_STAMP) $(RELEASE_1_4_STAMP) $(FINAL)/dslash_tile.gds $(NETLIST)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	for name in $(SIGNOFF_RUNS); do \
@@ -216,28 +216,28 @@ SLACK_REPORT = build/slack/$(notdir $(patsubst %/,%,$(RUN_DIR)))
 slack-report:
 	python3 scripts/slack_report.py $(RUN_DIR) --out $(SLACK_REPORT)/report.txt --rst $(SLACK_REPORT)/report.rst
 
-# the transfers at the ports of the current RTL against release 1.3's in every bench test
-# release 1.3's RTL, SRAM models and testbench are taken from its commit, so that each RTL runs with the bench whose
+# the transfers at the ports of the current RTL against release 1.4's in every bench test
+# release 1.4's RTL, SRAM models and testbench are taken from its commit, so that each RTL runs with the bench whose
 # ID check holds its version; the test cases are this tree's
-# the one intended difference is the ID read's version field, release 1.3's 0x04 against the current 0x05, and every
-# transfer must come in the same cycle as release 1.3's
+# both read ID version 0x05, so no difference is accepted (PORT_VERSION names a version field that may differ, as
+# RELEASE CURRENT), and every transfer must come in the same cycle as release 1.4's
 # PORT_PLANT names a patch that make applies to a copy of the current RTL, to see the comparison fail on a planted change
 PORT_COMPARE ?= build/port_compare
-PORT_RELEASE := $(PORT_COMPARE)/release_1_3
+PORT_RELEASE := $(PORT_COMPARE)/release_1_4
 PORT_TESTS := $(shell python3 -c "import json; print(' '.join(arg.removeprefix('+test=') for arg in json.load(open('design.json'))['bench']['plusargs']))")
 SRAM_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v
 PORT_JOBS ?= 4
-PORT_VERSION := 0x04 0x05
+PORT_VERSION ?=
 PORT_MAX_SHIFT := 0
 PORT_PLANT ?=
 PORT_CURRENT_DUMPS := $(PORT_TESTS:%=$(PORT_COMPARE)/current/%.vcd)
 PORT_RELEASE_DUMPS := $(PORT_TESTS:%=$(PORT_RELEASE)/%.vcd)
 
 port-compare:
-	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null || \
-		{ echo "port-compare: commit $(RELEASE_1_3_COMMIT) is not in this clone, which needs the history of release 1.3"; exit 1; }
+	@git cat-file -e $(RELEASE_1_4_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "port-compare: commit $(RELEASE_1_4_COMMIT) is not in this clone, which needs the history of release 1.4"; exit 1; }
 	@rm -rf $(PORT_COMPARE) && mkdir -p $(PORT_COMPARE)/current/source $(PORT_RELEASE)/source
-	@git archive $(RELEASE_1_3_COMMIT) design.json rtl models tb | tar -x -C $(PORT_RELEASE)/source
+	@git archive $(RELEASE_1_4_COMMIT) design.json rtl models tb | tar -x -C $(PORT_RELEASE)/source
 	@cp -r rtl $(PORT_COMPARE)/current/source/
 	@$(if $(PORT_PLANT),patch -s -d $(PORT_COMPARE)/current/source -p1 < $(PORT_PLANT) && \
 		echo "port-compare: current RTL with the planted change $(PORT_PLANT)")
@@ -254,7 +254,7 @@ port-compare:
 	@python3 scripts/port_trace.py --module $(TOP) --scope dslash_tile_tb.dut \
 		--header rtl/$(TOP).sv --header $(PORT_RELEASE)/source/rtl/$(TOP).sv \
 		--current $(PORT_COMPARE)/current --release $(PORT_RELEASE) --summary $(PORT_COMPARE)/summary.txt \
-		--version $(PORT_VERSION) --max-shift $(PORT_MAX_SHIFT) --jobs $(PORT_JOBS) $(PORT_TESTS)
+		$(if $(PORT_VERSION),--version $(PORT_VERSION)) --max-shift $(PORT_MAX_SHIFT) --jobs $(PORT_JOBS) $(PORT_TESTS)
 
 # a simulation that fails still leaves its log, whose missing BENCH PASS the comparison reports
 .PHONY: port-dumps

@@ -1,7 +1,7 @@
 # Earlier releases, each rebuilt here from its own commit's files, so that later flow changes cannot move it:
-# release 1.1 (make base), release 1.2, a metal-only change of 1.1 (make metal-eco), and release 1.3, the current
-# release (make release-1.3), whose final DEF is the hand-off interface that the frozen check holds the 1.2 GHz
-# grade's layout to.
+# release 1.1 (make base), release 1.2, a metal-only change of 1.1 (make metal-eco), release 1.3, the 1.0 GHz part
+# (make release-1.3), and release 1.4, the 1.2 GHz part and the current release (make release-1.4), whose final DEF
+# is the hand-off interface that the frozen check holds the layout of the current files to.
 
 # base: the release 1.1 layout, rebuilt to GDS from the release 1.1 commit's own RTL, constraints and flow,
 # and held to the final DEF of its release run
@@ -14,7 +14,7 @@ BASE_FINAL := $(BASE_FLOW)/final
 
 BASE_STAMP := $(BASE)/base_$(BASE_COMMIT).ok
 
-.PHONY: base metal-eco release-1.3
+.PHONY: base metal-eco release-1.3 release-1.4
 
 base: $(BASE_STAMP)
 
@@ -84,4 +84,29 @@ $(RELEASE_1_3_STAMP):
 	@echo "$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_FINAL)/dslash_tile.def" | sha256sum --quiet -c || \
 		{ echo "release-1.3: the final DEF differs from release 1.3's"; exit 1; }
 	@echo "release-1.3: final DEF equal to release 1.3's (sha256 $(RELEASE_1_3_DEF_SHA256))"
+	@touch $@
+
+# release 1.4: the 1.2 GHz grade with ID version 0x05, laid out anew in all layers
+# its commit's own make takes its RTL to GDS, and the final DEF is held to that of its release run (run AO)
+RELEASE_1_4_COMMIT := c0a5725762fda7151acf2c6190134c5242e1ac4a
+RELEASE_1_4_DEF_SHA256 := 0cfe47d6925b11d365fe37d095f758f11d9e03ec2725d44ca448c92ab427c301
+RELEASE_1_4 := build/release_1_4
+RELEASE_1_4_FINAL := $(RELEASE_1_4)/build/flow/final
+RELEASE_1_4_STAMP := $(RELEASE_1_4)/release_$(RELEASE_1_4_COMMIT).ok
+
+release-1.4: $(RELEASE_1_4_STAMP)
+
+$(RELEASE_1_4_STAMP):
+	@git cat-file -e $(RELEASE_1_4_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "release-1.4: commit $(RELEASE_1_4_COMMIT) is not in this clone, which needs the history of release 1.4"; exit 1; }
+	@rm -rf $(RELEASE_1_4) && mkdir -p $(RELEASE_1_4)
+	@git archive $(RELEASE_1_4_COMMIT) | tar -x -C $(RELEASE_1_4)
+	@echo "release-1.4: release 1.4 ($(RELEASE_1_4_COMMIT)) to GDS at $(BASE_THREADS) threads in $(RELEASE_1_4)"
+	@start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_4) gds THREADS=$(BASE_THREADS) > $(RELEASE_1_4)/release.log 2>&1 || \
+		{ tail -20 $(RELEASE_1_4)/release.log; exit 1; }; \
+	echo "release-1.4: $$(( $$(date +%s) - start )) s"
+	@echo "$(RELEASE_1_4_DEF_SHA256)  $(RELEASE_1_4_FINAL)/dslash_tile.def" | sha256sum --quiet -c || \
+		{ echo "release-1.4: the final DEF differs from release 1.4's"; exit 1; }
+	@echo "release-1.4: final DEF equal to release 1.4's (sha256 $(RELEASE_1_4_DEF_SHA256))"
 	@touch $@

@@ -3,17 +3,17 @@ patience = 3
 # the test controller drives the four scan clocks from one source, 2.5 ns apart in shift and aligned in capture
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
-# the layout of the 1.2 GHz grade, all layers laid out anew; its hand-off interface is release 1.3's, whose final DEF
-# make release-1.3 rebuilds from the release commit
+# the layout of the current files, all layers laid out anew; its hand-off interface is release 1.4's, whose final DEF
+# make release-1.4 rebuilds from the release commit
 [files]
 synth = "build/flow/synth/dslash_tile.v"
 def = "build/flow/final/dslash_tile.def"
 gds = "build/flow/final/dslash_tile.gds"
 
 [frozen]
-start = "build/release_1_3/build/flow/final/dslash_tile.def"
+start = "build/release_1_4/build/flow/final/dslash_tile.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade is laid out anew in all layers, and the top that places 64 tiles takes either grade with release 1.3's abstract, pin order and outline"
+reason = "the layout of the current files is laid out anew in all layers, and the top that places 64 tiles takes it with release 1.4's abstract, pin order and outline, which are release 1.3's"
 
 [[mode]]
 name = "func"
