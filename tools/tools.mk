@@ -20,7 +20,9 @@ synthesize = ACTIVITY_VCD=$(4) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $(SYNTH_SCRIPT)
 synthesis_summary = grep -h "FLOW-040" $(1)
 
 # layout stage run: $(call layout,SCRIPT)
-layout = $(PNR) $(1)
+# the stages reach the router's own options through the procedures of the hook file
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) $(1)
 
 # messages that stop the CI flow: a constraint that matches nothing, an SDC line that failed,
 # a timing check that is not clean, an illegal placement or an open supply
@@ -76,3 +78,13 @@ $(GRADE_CHOICES)/choices.txt: FORCE
 	   echo "# run AL, rebuilt from commit $(GRADE_COMMIT); written by report_choices, read by synthesize -like"; \
 	   cat $(GRADE_CHOICES)/choices.new; } > $@
 	@echo "grade-choices: run AL's synthesized netlist rebuilt from $(GRADE_COMMIT) (sha256 $(GRADE_NETLIST_SHA256))"
+
+# a second netlist of the same function: synthesis that follows no operator choices (as run AN of the record "Release
+# 1.4"), taken by the same flow to its final layout in a build folder of its own, so that the power of two rebuilds
+# of one function is measured rather than assumed
+SECOND := build/second
+
+.PHONY: second-layout
+
+second-layout:
+	@$(MAKE) --no-print-directory final FLOW=$(SECOND) SYNTH_LIKE=
