@@ -91,7 +91,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare macro-power
+.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare macro-power second-power repair-stages
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -199,6 +199,37 @@ power-report:
 	python3 scripts/power_report.py $(RUN_DIR) $(POWER_NETLIST) \
 		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
 		--out $(POWER_REPORT)/report.txt --rst $(POWER_REPORT)/report.rst
+
+# cells of a layout by the stage that added them or changed them last, with their power in a sign-off run and their
+# setup slack at SS from flow/cell_slack.tcl; COMPARE adds other layouts as LABEL=FLOW,RUN,SLACK
+CELL_SLACK := $(FINAL)/cell_slack.tsv
+COMPARE ?=
+
+$(CELL_SLACK): $(FINAL)/dslash_tile.def flow/cell_slack.tcl
+	@$(call run_stage,CELL_SLACK_DB=$(FINAL)/dslash_tile.odb CELL_SLACK_SPEF=$(FINAL)/dslash_tile.spef CELL_SLACK_OUT=$@ \
+		$(call layout,flow/cell_slack.tcl),cell_slack,$(LAYOUT_LOGS))
+
+repair-stages: $(CELL_SLACK)
+	$(need_run)
+	python3 scripts/repair_stages.py $(COMPARE) $(RUN)=$(FLOW),$(RUN_DIR),$(CELL_SLACK) \
+		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc --lef $(DRC_LEFS) \
+		--out build/power/stages_$(RUN).txt --rst build/power/stages_$(RUN).rst
+
+# sign-off's power check on the second netlist's layout (make second-layout), through copies of the configuration
+# whose files are that layout's
+SECOND_SIGNOFF := $(SECOND)/signoff
+
+second-power:
+	@mkdir -p $(SECOND_SIGNOFF)
+	@sed 's|build/flow/|$(SECOND)/|g' signoff/implementation.toml > $(SECOND_SIGNOFF)/implementation.toml
+	@sed 's|"signoff/implementation.toml"|"$(SECOND_SIGNOFF)/implementation.toml"|' $(SIGNOFF_CONFIG) > $(SECOND_SIGNOFF)/dslash_tile.toml
+	@grep -q '"$(SECOND_SIGNOFF)/implementation.toml"' $(SECOND_SIGNOFF)/dslash_tile.toml || \
+		{ echo "second-power: the configuration copy does not name the second layout's files"; exit 1; }
+	@signoff run $(SECOND_SIGNOFF)/dslash_tile.toml --only power -j $(THREADS) --out build/signoff/second > build/signoff/second.log 2>&1; \
+	tail -1 build/signoff/second.log; tail -1 build/signoff/second.log | grep -q "^SIGNOFF PARTIAL" || exit 1
+	python3 scripts/power_report.py build/signoff/second $(SECOND)/final/dslash_tile.v \
+		--sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
+		--out build/power/second/report.txt --rst build/power/second/report.rst
 
 # macro access rates in the power windows of the workload and shift runs, and the macro power that the
 # sign-off configurations add for them

@@ -69,7 +69,10 @@ the top level that places 64 tiles takes either grade unchanged; the ID
 register's version field tells them apart (0x04 and 0x05). Every other
 target of this specification holds at both. The standard-cell power budget of
 the 1.2 GHz grade is release 1.3's 14.7 mW scaled to 1.2 GHz, 17.6 mW, the same
-energy a site. Timing budgets below are given at 0.833 ns. The closure of the
+energy a site. A layout of the grade is held to 17.1 mW at the ``func`` peak:
+the budget less 0.47 mW, the spread of three layouts of one function at
+1.2 GHz (record "Release 1.4"), so that a rebuild in all layers keeps the
+budget (record "Power margin"). Timing budgets below are given at 0.833 ns. The closure of the
 1.2 GHz grade and what each change bought are in the run record "Speed grade
 1.2 GHz".
 

@@ -1,13 +1,14 @@
-BACKEND_INPUTS := flow/setup.tcl flow/scenes.tcl flow/synchronizers.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+BACKEND_INPUTS := $(LAYOUT_HOOKS) flow/setup.tcl flow/scenes.tcl flow/synchronizers.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FINAL := $(LAYOUT_DIR)/final
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: spares cts route eco final gds
+.PHONY: spares cts route eco recover final gds
 
 spares: $(FLOW)/spares.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
+recover: $(FLOW)/recover.odb
 final: $(FINAL)/dslash_tile.def
 gds: $(FINAL)/dslash_tile.gds
 
@@ -23,8 +24,12 @@ $(HASH)/route.sha: $(FLOW)/cts.odb FORCE
 $(HASH)/eco.sha: $(FLOW)/route.odb FORCE
 	@$(call update_hash,$< flow/eco.tcl $(BACKEND_INPUTS))
 
-# final stage, from the ECO stage
-$(LAYOUT_HASH)/final.sha: $(LAYOUT_DIR)/eco.odb FORCE
+# power recovery on the routed database, after the last repair
+$(HASH)/recover.sha: $(FLOW)/eco.odb FORCE
+	@$(call update_hash,$< flow/recover.tcl $(BACKEND_INPUTS))
+
+# final stage, from the power recovery stage
+$(LAYOUT_HASH)/final.sha: $(LAYOUT_DIR)/recover.odb FORCE
 	@$(call update_hash,$< flow/final.tcl $(BACKEND_INPUTS))
 
 $(FINAL)/dslash_tile.def: $(LAYOUT_HASH)/final.sha

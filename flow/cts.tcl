@@ -273,7 +273,8 @@ estimate_parasitics -placement
 # repair at both corners in every mode
 repair_design
 # setup repair here sizes cells and adds no buffers, because on a tree that nearly meets, buffering was seen to add about 4,000 buffers for a few picoseconds at one end; what sizing leaves is repaired on the global routes
-repair_timing -setup -skip_buffering
+# it changes the cells of failing paths alone (tools/layout_hooks.tcl): sizing all cells together changed 6,922 cells for 24 failing ends in run AO, and left SLVT and upsized cells on paths with slack to spare, which drew power
+repair_failing_setup -skip_buffering
 # hold keeps 15 ps in hand for what routing and extraction change
 repair_hold 15
 detailed_placement

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_db $results/eco.odb
+read_db $results/recover.odb
 source flow/scenes.tcl
 
 set block [ord::get_db_block]

@@ -15,8 +15,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global routes
+# setup repair changes the cells of failing paths alone (tools/layout_hooks.tcl): sizing all cells together swapped
+# 4,074 cells to another threshold voltage in run AO with no end failing, 1,245 of them to SLVT
 repair_design
-repair_timing -setup
+repair_failing_setup
 repair_hold 10
 global_route -start_incremental
 detailed_placement

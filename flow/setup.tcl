@@ -17,3 +17,8 @@ foreach vt {R L} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# procedures that reach the router's own options, from the hook file that the make include names (tools/)
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
