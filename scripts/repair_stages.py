@@ -24,7 +24,7 @@ STAGES = [("place", "place.def"), ("spares", "spares.def"), ("tree", "cts.def"),
 # stages that a layout built before the stage existed lacks
 OPTIONAL_STAGES = {"recovery"}
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-CELL = re.compile(r"^(\w+?)x(p?\d+(?:p\d+)?[a-z]*)_ASAP7_75t_(R|L|SL)$")
+CELL = re.compile(r"^(\w+?)x(p?\d+(?:p\d+)?[A-Za-z]*)_ASAP7_75t_(R|L|SL)$")
 SLACK_BINS = [(None, 25.0, "< 25 ps"), (25.0, 50.0, "25-50 ps"), (50.0, 100.0, "50-100 ps"), (100.0, None, ">= 100 ps")]
 KINDS = ["added", "resized", "Vt swap", "resized and Vt swap", "other function"]
 
