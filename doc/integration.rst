@@ -38,9 +38,13 @@ Release 1.4 is the current release, the 1.2 GHz part, and release 1.3 the
 pin list, and every latency and throughput in ``clk`` cycles (Tile interface),
 so a top level takes either without change; only their timing models differ.
 Release 1.4 is timed with ``clk`` at 0.833 ns and ``pclk`` and the scan clocks
-at 10 ns, and the views in ``views/`` (section Hand-off views) are release
-1.4's; release 1.3's views, timed with ``clk`` at 1.0 ns, are those of its
-commit ``a1691a8``. The ID register's version field tells the two apart on
+at 10 ns. Its views are those of its commit ``c0a5725`` (run AO); release
+1.3's views, timed with ``clk`` at 1.0 ns, are those of its commit
+``a1691a8``. The views in ``views/`` (section Hand-off views) are those of
+the current tree's layout, run AW of the record "Power margin": release
+1.4's function and interface laid out anew with power recovery, not a
+release, with release 1.4's LEF and pin list byte for byte and timing models
+of its own. The ID register's version field tells the two apart on
 the chip: 0x05 is release 1.4, 0x04 release 1.3 (Tile interface, section ID
 version field). The fill and result budgets stay at 400 ps outside the tile,
 48% of the 1.2 GHz cycle, because the router is adjacent.
@@ -206,9 +210,10 @@ The functional peak is the full twelve-RHS batch on random data, and the shift
 peak is shifting random patterns. The static drop is judged at SS, 0.63 V, at
 the peak power of each mode, against 2.4% per rail (3% at 1.25 times the
 peak). The figures below are those of run AO, the layout of release 1.4,
-and the maps are drawn by ``make ir-maps`` from the voltage files of its two
-sign-off runs, with both rails on one colour scale, the bump feed
-points and the worst point marked. The macro power is taken at 1.2 GHz
+and of run AW, the current tree's layout (record "Power margin"). The maps
+in ``doc/images`` are run AW's, drawn by ``make ir-maps`` from the voltage
+files of its two sign-off runs, with both rails on one colour scale, the
+bump feed points and the worst point marked. The macro power is taken at 1.2 GHz
 (specification, section Power grid and IR drop; ``make macro-power``).
 Release 1.3, the 1.0 GHz part, drew 25.7 mW in ``func`` (14.3 mW of it in
 the standard cells, 11.4 mW macros, drop 0.85% VDD and 0.97% VSS) and 6.7 mW
@@ -222,16 +227,26 @@ in ``shift`` (drop 0.21%), record "Release 1.3".
      - Power in the window
      - VDD worst drop
      - VSS worst drop
-   * - ``func``
+   * - ``func``, release 1.4
      - 31.3 mW (13.8 mW of it macros, 17.6 mW standard cells, 2.1 mW
        leakage)
      - 6.61 mV (1.05%) at (158.3, 86.1) um, a delay cell on a bank's clock
        gate
      - 7.12 mV (1.13%) at (80.3, 69.7) um, a logic cell among the lanes
-   * - ``shift``
+   * - ``shift``, release 1.4
      - 7.4 mW (3.4 mW of it macros, idle at 0.24 mW each)
      - 1.30 mV (0.21%) at (221.3, 120.2) um, a clock leaf buffer
      - 1.30 mV (0.21%) at (167.7, 122.6) um, a clock buffer
+   * - ``func``, run AW
+     - 30.7 mW (13.8 mW of it macros, 16.9 mW standard cells, 1.9 mW
+       leakage)
+     - 6.20 mV (0.98%) at (158.3, 86.1) um, a delay cell on a bank's clock
+       gate
+     - 6.88 mV (1.09%) at (80.6, 69.7) um, among the lanes' cells
+   * - ``shift``, run AW
+     - 7.2 mW (3.4 mW of it macros)
+     - 1.29 mV (0.21%) at (221.2, 120.2) um, beside a clock leaf buffer
+     - 1.26 mV (0.20%) at (167.7, 122.6) um, a clock buffer
 
 The power window of ``func`` runs from 3,301 to 9,787 ns of the workload,
 all twelve RHS computing, and that of ``shift`` from 3,341 to 6,341 ns of
@@ -384,8 +399,10 @@ a lost exception reason and a port budget that differs from the
 specification's. On the views of run AO (release 1.4) every port sat at
 its DEF pin, and the largest difference between a model and the flat timing
 was 1.45 ps (``shift`` at SS, ``scan_out[11]``); in ``func`` it was 0.74 ps.
-The LEF and the pin list are release 1.3's byte for byte, so the two
-releases share one abstract and differ in their timing models alone.
+On the committed views of run AW they were 1.10 ps (``shift`` and
+``capture`` at SS, ``scan_out[11]``) and 0.78 ps in ``func``. The LEF and the
+pin list are release 1.3's byte for byte, so the releases and run AW share
+one abstract and differ in their timing models alone.
 
 Any figure on a path through the SRAM macros rests on their typical-only
 Liberty and is an estimate.

@@ -442,3 +442,123 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,879
      - Release 1.4
+   * - AR
+     - ``9c93e9a``
+     - Measurement of runs AO and AL by stage, class and threshold voltage (``make repair-stages``); AL's power priced again with its own bench (17.114 mW)
+     - not a layout
+     -
+     -
+     -
+     -
+     -
+     - Power margin
+   * - AS
+     - scratch
+     - Power recovery alone on AO's ECO database, to the final stage (flow's setup; power check 17.009 mW)
+     - +10.2 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,879
+     - Power margin
+   * - AT
+     - scratch
+     - Tree-stage setup repair on failing paths alone, no recovery (power check 17.345 mW)
+     - +34.6 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,853
+     - Power margin
+   * - AU
+     - scratch
+     - Global-route setup repair on failing paths alone, no recovery (power check 17.344 mW)
+     - +16.2 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,879
+     - Power margin
+   * - AV
+     - scratch
+     - AT and AU together, no recovery (power check 17.349 mW)
+     - +14.1 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,847
+     - Power margin
+   * - AW
+     - ``f8c6948``
+     - Both repairs on failing paths and the recovery stage, ``make gds THREADS=8``, views, both sign-off runs whole with ``--record``, final checks, drc draws (16.930 mW)
+     - +17.2
+     - 0
+     - +7.9 (FF, ``capture`` and ``shift``)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,847
+     - Power margin
+   * - AX
+     - ``f8c6948``
+     - Second netlist (synthesis without the operator choices) through the committed flow, ``make second-layout THREADS=4``, power check (17.435 mW; 55,943 placed instances)
+     - +17.2 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,982
+     - Power margin
+   * - AY
+     - scratch
+     - AW's netlist with global placement seed 2 (power check 17.066 mW); at 4 threads the committed flow gave AW's DEF byte for byte
+     - +19.6 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,843
+     - Power margin
+   * - AZ
+     - scratch
+     - Recovery with 12 ps kept on AW's ECO database (power check 16.902 mW)
+     - +12.0 (flow)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - 25,847
+     - Power margin
+   * - BA
+     - scratch
+     - Layout priced for power by the workload's power window from placement on; stopped in detailed routing
+     - -368.9 (flow, global route)
+     - not read
+     - not judged
+     - not judged
+     - not routed
+     - not read
+     - Power margin
+   * - BB
+     - ``4e2f446``
+     - ``make signoff THREADS=8`` from a clean clone with the lock beside it (DEF equal to AW's)
+     - +17.2
+     - 0
+     - +7.9 (FF, ``capture`` and ``shift``)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,847
+     - Power margin
+   * - BC
+     - scratch
+     - Recovery with a smaller drive after the threshold voltage swaps on AW's ECO database, three tries; stopped by its own check of slowed ends before routing
+     - not read
+     -
+     - not judged
+     - not routed
+     - not routed
+     - not read
+     - Power margin
