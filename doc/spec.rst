@@ -934,6 +934,12 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
        run AL's did: without that, the version value alone left the lanes'
        arithmetic built otherwise, and run AN came to 55,794, over the
        plan. The count stays within 5% of the plan.
+   * - Run AW, power margin
+     - 54,647
+     - Release 1.4's netlist; setup repair at the tree and on the global
+       routes changes the cells of failing paths alone, which leaves fewer
+       hold buffers and repair cells, and the power recovery stage swaps
+       threshold voltages without adding cells (record "Power margin").
 
 LANES = 3 would land near 43,000, so LANES = 4 stays. A count is never a
 reason to keep redundant logic or to add any.
