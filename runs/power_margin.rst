@@ -635,8 +635,15 @@ SS. ``make port-compare`` (release 1.4's RTL, which the current RTL equals):
 48 of 48 interfaces in 12 tests, shift 0, no difference; with the planted
 version 0x06 (``tests/ports/plants/version.patch``) 0 of 48.
 
-The drc draws on run AW's GDS (the whole run's and seeds 1 to 12, ``make
-drc-table``) are given below once run.
+The drc check on run AW's GDS: the whole run's draw and seeds 1 to 12, each
+run with ``--only drc`` at one thread, six side by side (``make drc-draws``;
+the first six stopped on the full disk and were run again), tabulated by
+``make drc-table``: 344 of the 544 windows that hold layout judged over 13
+draws, 0 markers in every draw. They hold 87.4% of the signal wiring
+(97.6% of the clock wiring) and 99.6% of the standard-cell area; 68.7 mm of
+signal wiring (12.6%) lies in the 200 windows that no draw judged, 36.5 mm
+of it over or beside the macros (release 1.4: 345 windows, 70.9 mm
+undrawn).
 
 Rebuild
 -------
@@ -678,5 +685,7 @@ What went unchecked
   traced.
 - The second netlist (AX) and the third layout (AY) were not signed off;
   their figures are the power check's and the flow's.
+- The drc check judged 344 of the 544 windows that hold layout; 12.6% of the
+  signal wiring lies in windows that no draw judged.
 - Power excludes glitches, and the macro power rests on the specification's
   power per access, as before.
