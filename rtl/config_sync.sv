@@ -1,6 +1,7 @@
 module config_sync (
   input  logic pclk,
   input  logic presetn,
+  input  logic presetn_early,
   input  logic scan_en,
   input  logic [15:0] reg_geometry,
   input  logic [15:0] reg_link_scale,
@@ -21,7 +22,7 @@ module config_sync (
 
   logic req_pclk;
   logic ack_seen_pclk;
-  logic [31:0] snapshot_pclk;
+  logic [32:0] snapshot_pclk;
   logic copy_started_pclk;
   logic ack_clk;
   logic req_seen_clk;
@@ -53,8 +54,10 @@ module config_sync (
     .gclk(snapshot_gclk)
   );
 
+  // the top bit tells the clk side that no presetn was in the synchronizer's
+  // second stage when the snapshot was taken
   always_ff @(posedge snapshot_gclk) begin
-    snapshot_pclk <= {reg_link_scale, reg_geometry};
+    snapshot_pclk <= {presetn_early, reg_link_scale, reg_geometry};
   end
 
   clock_gate u_status_gate (
@@ -96,10 +99,21 @@ module config_sync (
   // ack follows the synchronized req and rst_n leaves it alone, so a clk reset
   // at any moment keeps the loop running and the hold register changes only at
   // an ack rise, a whole turn away from pclk reading it. a copy in reset still
-  // loads the shadow, and cfg_valid rises with the first copy after it.
+  // loads the shadow.
+  //
+  // cfg_valid rises with the second copy after the reset. pclk raised its
+  // request at least three edges after it lowered the first copy's, which the
+  // clk side saw after the reset, so the snapshot was taken more than two pclk
+  // edges after rst_n ended at the port. a presetn that was low at the port
+  // before then has either reset the registers ahead of the snapshot or is in
+  // the synchronizer's last two stages, which clears the snapshot's settled
+  // bit. such a copy is passed over and a later one taken.
 
   logic copy_clk;
   logic shadow_gclk;
+  logic shadow_settled_clk;
+  logic copy_after_reset_clk;
+  logic check_copy_clk;
 
   assign copy_clk = req_seen_clk && !ack_clk;
 
@@ -111,17 +125,24 @@ module config_sync (
   );
 
   always_ff @(posedge shadow_gclk) begin
-    {cfg_scales, cfg_geometry} <= snapshot_pclk;
+    {shadow_settled_clk, cfg_scales, cfg_geometry} <= snapshot_pclk;
     status_hold_clk <= {stat_sites_done, stat_bad_beat, stat_idle};
   end
 
   always_ff @(posedge clk) begin
     ack_clk <= req_seen_clk;
 
-    if (!rst_n)
+    if (!rst_n) begin
+      copy_after_reset_clk <= 1'b0;
+      check_copy_clk <= 1'b0;
       cfg_valid <= 1'b0;
-    else if (copy_clk)
-      cfg_valid <= 1'b1;
+    end else begin
+      if (copy_clk)
+        copy_after_reset_clk <= 1'b1;
+      check_copy_clk <= copy_clk && copy_after_reset_clk;
+      if (check_copy_clk && shadow_settled_clk)
+        cfg_valid <= 1'b1;
+    end
   end
 
 endmodule

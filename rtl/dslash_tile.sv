@@ -102,6 +102,7 @@ module dslash_tile
   config_sync u_cfg_sync (
     .pclk(pclk),
     .presetn(presetn_sync),
+    .presetn_early(presetn_early),
     .scan_en(scan_en),
     .reg_geometry(reg_geometry),
     .reg_link_scale(reg_link_scale),

@@ -165,12 +165,16 @@ module fill_unit
   assign vector_go = !vector_bad && !neighbor_wait && (bank_select & bank_busy) == '0;
 
   // link beat
+  // with no buffer FREE and no site accepted, both buffers are COMPLETE and
+  // wait for SITE commands, which come behind the beat: it is discarded
   logic link_phase;
   logic link_bad;
   logic link_go;
+  logic link_stuck;
 
   assign link_bad = head_addr[5:0] >= 6'(LINK_BEATS);
   assign link_go = !link_bad && buffer_state[fill_buffer] == FREE;
+  assign link_stuck = buffer_state[fill_buffer] != FREE && site_valid == '0;
 
   // site and sweep beats
   logic site_go;
@@ -192,8 +196,8 @@ module fill_unit
           bad = vector_bad;
         end
         KIND_LINK: begin
-          pop = link_bad || (link_go && link_phase);
-          bad = link_bad;
+          pop = link_bad || link_stuck || (link_go && link_phase);
+          bad = link_bad || link_stuck;
         end
         KIND_SITE: begin
           pop = 1'b1;
