@@ -88,6 +88,8 @@
       "+test=reset_clk",
       "+test=reset_pclk",
       "+test=reset_both",
+      "+test=link_ahead",
+      "+test=reset_config",
       "+test=shift"
     ],
     "timescale": "1ns/1ps"

@@ -358,6 +358,9 @@ package dslash_scoreboard_pkg;
           beat = int'(addr[5:0]);
           if (beat >= LINK_BEATS) begin
             bad_beat = 1'b1;
+          end else if (complete_buffers.size() == 2) begin
+            // both sets wait for their sites, so none is bound and none can be freed
+            bad_beat = 1'b1;
           end else begin
             for (int k = 0; k < 4; k++) begin
               link_element[fill_buffer][4*beat + k] = data[32*k +: 32];

@@ -18,6 +18,12 @@ module dslash_tile_tb;
   localparam int LINK_CYCLES = 9;
   localparam int LOAD_WINDOW_BEFORE = 16;
   localparam int LOAD_WINDOW_AFTER = 16;
+  localparam int FILL_STALL_LIMIT = 200;
+  localparam int RESULT_HOLD_CYCLES = 2500;
+  localparam real READY_AFTER_RESETS_PCLK = 20.0;
+  localparam int CONFIG_TRIALS = 24;
+  localparam int WRITE_TRIALS = 16;
+  localparam int CLK_RESET_TRIALS = 8;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [23:0] ID_UPPER = 24'h4453_05;
@@ -119,6 +125,29 @@ module dslash_tile_tb;
     apb_paddr <= apb_paddr_next;
     apb_pwdata <= apb_pwdata_next;
   end
+
+  // reset and fill_ready edges at the ports
+
+  realtime rst_n_fall_time = 0.0;
+  realtime rst_n_rise_time = 0.0;
+  realtime presetn_fall_time = 0.0;
+  realtime presetn_rise_time = 0.0;
+  realtime fill_ready_rise_time = 0.0;
+
+  always @(negedge rst_n)
+    rst_n_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    rst_n_rise_time = $realtime;
+
+  always @(negedge presetn)
+    presetn_fall_time = $realtime;
+
+  always @(posedge presetn)
+    presetn_rise_time = $realtime;
+
+  always @(posedge fill_ready)
+    fill_ready_rise_time = $realtime;
 
   // scan shift
 
@@ -1759,6 +1788,444 @@ module dslash_tile_tb;
       check_status_settled();
     endtask
 
+    // link sets sent ahead of their sites
+
+    bit fill_watch = 1'b0;
+    int fill_low_longest = 0;
+
+    task watch_fill_port(string message);
+      int low;
+      low = 0;
+      while (fill_watch) begin
+        @(posedge clk);
+        if (fill_valid === 1'b1 && fill_ready !== 1'b1)
+          low++;
+        else
+          low = 0;
+        if (low > fill_low_longest)
+          fill_low_longest = low;
+        if (low == FILL_STALL_LIMIT)
+          fatal($sformatf("fill_ready has been low for %0d cycles: %s", low, message));
+      end
+    endtask
+
+    // a third set behind one or two sites in flight, with no buffer free, waits for the first site to
+    // end. the tile may take a beat or more before it holds the port, so the wait is reported as the
+    // longest gap between beats of the set, and the results and bad_beat are what is checked.
+    task link_behind_sites(int sites_ahead, int hold_cycles, output int waited);
+      send_random_link_set();
+      send_random_link_set();
+      for (int n = 0; n < sites_ahead; n++)
+        send_site(random_site());
+      fill_idle();
+      if (board.pending_site.size() != sites_ahead || board.complete_buffers.size() != 2 - sites_ahead)
+        fatal("bench fault: the third set does not meet a site in flight with no buffer free");
+      link_transfer_cycle.delete();
+      fork
+        if (hold_cycles > 0) begin
+          wait_clk(hold_cycles);
+          res_ready_percent = 100;
+        end
+        send_random_link_set();
+      join
+      waited = 0;
+      for (int b = 1; b < link_transfer_cycle.size(); b++)
+        if (int'(link_transfer_cycle[b] - link_transfer_cycle[b - 1]) > waited)
+          waited = int'(link_transfer_cycle[b] - link_transfer_cycle[b - 1]);
+      for (int n = sites_ahead; n < 3; n++)
+        send_site(random_site());
+      fill_idle();
+      wait_drained(20000);
+    endtask
+
+    task run_link_ahead();
+      link_set_t sets[3];
+      logic [31:0] status;
+      int waited[2];
+      bring_up();
+      read_id(1'b0);
+      configure(GEOMETRY_DEFAULT, random_scales(-3, 1));
+      send_sweep();
+      load_window(-10, 10);
+
+      // three sets back to back, the third with both buffers complete
+      for (int n = 0; n < 3; n++)
+        random_link_set(sets[n]);
+      fill_watch = 1'b1;
+      fork
+        watch_fill_port("the LINK beats of a third set sent ahead of its SITE command stop the fill port");
+      join_none
+      for (int n = 0; n < 3; n++)
+        send_link_set(sets[n]);
+      fill_idle();
+      wait_clk(STATUS_SETTLE_CYCLES + 50);
+      apb_read(ADDR_STATUS, status);
+      if (status[1] !== 1'b1)
+        fail("STATUS.bad_beat is 0 after a link set sent with both buffers complete and no site accepted");
+
+      // the sites take the first two sets, and the third finds none
+      for (int n = 0; n < 3; n++)
+        send_site(random_site());
+      fill_idle();
+      fill_watch = 1'b0;
+      wait_drained(20000);
+
+      // the discarded beats left no count behind
+      send_random_link_set();
+      send_site(random_site());
+      send_random_link_set();
+      send_site(random_site());
+      fill_idle();
+      wait_drained(20000);
+      check_status_settled();
+
+      // sets behind sites in flight wait, with the results held at first
+      pulse_rst_n(4);
+      plan_epoch = clk_epoch;
+      wait_fill_ready(5000);
+      res_ready_percent = 0;
+      link_behind_sites(1, RESULT_HOLD_CYCLES, waited[0]);
+      res_ready_percent = 40;
+      link_behind_sites(2, 0, waited[1]);
+      res_ready_percent = 100;
+      wait_clk(STATUS_SETTLE_CYCLES + 50);
+      apb_read(ADDR_STATUS, status);
+      if (status[1] !== 1'b0)
+        fail("STATUS.bad_beat is set after link sets that waited for sites in flight");
+      check_status_settled();
+      $display("link_ahead: %0d sites checked, sets behind sites held up to %0d and %0d cycles, fill_ready low at most %0d cycles with no site in flight",
+               board.sites_finished, waited[0], waited[1], fill_low_longest);
+    endtask
+
+    // the configuration after both resets
+
+    real ready_delay_longest = -1.0e9;
+    real clk_ready_delay_longest = -1.0e9;
+    int reset_trials = 0;
+    int used_count[4] = '{0, 0, 0, 0};
+    int cleared_count = 0;
+    bit ready_seen = 1'b0;
+    realtime geometry_written_at = 0.0;
+    realtime scales_written_at = 0.0;
+    realtime pending_cleared_at = -1.0;
+    string trial_shape = "";
+
+    function real fraction();
+      return real'($urandom_range(0, 1000)) / 1000.0;
+    endfunction
+
+    function logic [15:0] other_geometry(logic [15:0] first, logic [15:0] second);
+      logic [15:0] geometry;
+      do
+        geometry = random_geometry();
+      while (geometry == first || geometry == second);
+      return geometry;
+    endfunction
+
+    function logic [15:0] other_scales(logic [15:0] first, logic [15:0] second);
+      logic [15:0] scales;
+      do
+        scales = random_scales(-3, 3);
+      while (scales == first || scales == second);
+      return scales;
+    endfunction
+
+    // from a later reset edge to fill_ready, in pclk cycles
+    task measure_ready(realtime released, output real delay);
+      int waited;
+      waited = 0;
+      while (fill_ready !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited == FILL_WAIT_LIMIT)
+          fatal($sformatf("fill_ready stays low for %0d cycles after the reset", FILL_WAIT_LIMIT));
+      end
+      if (fill_ready_rise_time <= rst_n_fall_time && rst_n_fall_time > 0.0)
+        fail("fill_ready did not fall during rst_n");
+      delay = (fill_ready_rise_time - released) / (2.0 * PCLK_HALF_NS);
+      ready_seen = 1'b1;
+    endtask
+
+    // rst_n falls offset_ns after presetn at the ports, to within one clk cycle. presetn moves only on
+    // a falling pclk edge, so its fall is fixed first and rst_n is placed around it.
+    task overlap_resets(int rst_cycles, int presetn_cycles, real offset_ns);
+      realtime presetn_fall;
+      int lead;
+      lead = 0;
+      if (offset_ns < -4.0)
+        lead = int'($ceil((-offset_ns - 4.0) / (2.0 * PCLK_HALF_NS)));
+      @(posedge pclk);
+      presetn_fall = $realtime + PCLK_HALF_NS + 2.0 * PCLK_HALF_NS * lead;
+      fork
+        begin
+          wait_pclk(lead);
+          presetn_next = 1'b0;
+          wait_pclk(presetn_cycles);
+          presetn_next = 1'b1;
+        end
+        begin
+          #(presetn_fall + offset_ns - $realtime);
+          clk_high_phase();
+          rst_n_next = 1'b0;
+          wait_clk(rst_cycles);
+          rst_n_next = 1'b1;
+        end
+      join
+    endtask
+
+    // both resets at a random overlap, with GEOMETRY and LINK_SCALE written right after presetn if asked.
+    // a long rst_n that falls after presetn lets the written values land before fill_ready rises.
+    task reset_pair(bit write_after, bit long_clk_reset, logic [15:0] geometry, logic [15:0] scales,
+                    output real delay);
+      int rst_cycles;
+      int presetn_cycles;
+      real rst_ns;
+      real presetn_ns;
+      real offset;
+      realtime released;
+      logic [31:0] status;
+
+      rst_cycles = 4;
+      presetn_cycles = 4;
+      case ($urandom_range(0, 7))
+        5: rst_cycles = $urandom_range(5, 80);
+        6: rst_cycles = $urandom_range(160, 400);
+        7: presetn_cycles = $urandom_range(5, 10);
+        default: ;
+      endcase
+      if (long_clk_reset) begin
+        rst_cycles = $urandom_range(300, 600);
+        presetn_cycles = 4;
+      end
+      rst_ns = rst_cycles * period_ns;
+      presetn_ns = presetn_cycles * 2.0 * PCLK_HALF_NS;
+      if ($urandom_range(0, 1) == 0 && !long_clk_reset)
+        offset = -(rst_ns - 0.1) * fraction();
+      else
+        offset = (presetn_ns - period_ns - 0.1) * fraction();
+
+      ready_seen = 1'b0;
+      pending_cleared_at = -1.0;
+      fork
+        begin
+          overlap_resets(rst_cycles, presetn_cycles, offset);
+          while (rst_n !== 1'b1 || presetn !== 1'b1)
+            @(posedge clk);
+          if (!(rst_n_fall_time < presetn_rise_time && presetn_fall_time < rst_n_rise_time))
+            fatal("bench fault: rst_n and presetn were never low together");
+          released = rst_n_rise_time > presetn_rise_time ? rst_n_rise_time : presetn_rise_time;
+          plan_epoch = clk_epoch;
+          measure_ready(released, delay);
+        end
+        if (write_after) begin
+          @(posedge presetn);
+          apb_write(ADDR_GEOMETRY, {16'($urandom), geometry});
+          geometry_written_at = $realtime;
+          apb_write(ADDR_LINK_SCALE, {16'($urandom), scales});
+          scales_written_at = $realtime;
+          while (!ready_seen) begin
+            apb_read(ADDR_STATUS, status);
+            if (status[2] === 1'b0 && pending_cleared_at < 0.0)
+              pending_cleared_at = $realtime;
+          end
+        end
+      join
+      trial_shape = $sformatf("rst_n %0d clk cycles, presetn %0d pclk cycles, rst_n falls %0.3f ns after presetn, fill_ready rises %0.1f pclk cycles %s the later reset ends",
+                              rst_cycles, presetn_cycles, rst_n_fall_time - presetn_fall_time, delay < 0.0 ? -delay : delay,
+                              delay < 0.0 ? "before" : "after");
+      reset_trials++;
+      if (delay > ready_delay_longest)
+        ready_delay_longest = delay;
+      if (delay > READY_AFTER_RESETS_PCLK)
+        fail($sformatf("fill_ready rose %0.1f pclk cycles after the later reset ended, more than %0.0f",
+                       delay, READY_AFTER_RESETS_PCLK));
+    endtask
+
+    // the results wait until the first one shows which candidate configuration the site used, and the
+    // scoreboard then expects that candidate's results
+    task site_on_candidates(logic [7:0] site, int count, logic [15:0] geometries[4], logic [15:0] scales[4],
+                            output int used);
+      logic [127:0] results[4][RHS_COUNT];
+      int buffer;
+      int waited;
+      if (board.complete_buffers.size() == 0 || board.expected.size() != 0)
+        fatal("bench fault: a candidate site needs a complete link set and no result outstanding");
+      buffer = board.complete_buffers[0];
+      for (int c = 0; c < count; c++) begin
+        board.active_geometry = geometries[c];
+        board.active_scales = scales[c];
+        for (int r = 0; r < RHS_COUNT; r++)
+          results[c][r] = board.result_of(site, r, buffer);
+      end
+      board.active_geometry = geometries[0];
+      board.active_scales = scales[0];
+      res_ready_percent = 0;
+      send_site(site);
+      fill_idle();
+      waited = 0;
+      while (res_valid !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited == FILL_WAIT_LIMIT)
+          fatal($sformatf("no result for site %0d after %0d cycles", site, FILL_WAIT_LIMIT));
+      end
+      used = -1;
+      for (int c = 0; c < count && used < 0; c++)
+        if (res_site === site && res_rhs === 4'd0 && res_data === results[c][0])
+          used = c;
+      if (used > 0) begin
+        for (int r = 0; r < RHS_COUNT; r++)
+          board.expected[r].data = results[used][r];
+        board.active_geometry = geometries[used];
+        board.active_scales = scales[used];
+      end
+      res_ready_percent = 100;
+      wait_drained(20000);
+    endtask
+
+    task power_up_trial();
+      real delay;
+      fork
+        begin
+          wait_clk(4);
+          rst_n_next = 1'b1;
+        end
+        begin
+          wait_pclk(4);
+          presetn_next = 1'b1;
+        end
+      join
+      while (rst_n !== 1'b1 || presetn !== 1'b1)
+        @(posedge clk);
+      plan_epoch = clk_epoch;
+      measure_ready(rst_n_rise_time > presetn_rise_time ? rst_n_rise_time : presetn_rise_time, delay);
+      reset_trials++;
+      ready_delay_longest = delay;
+      if (delay > READY_AFTER_RESETS_PCLK)
+        fail($sformatf("fill_ready rose %0.1f pclk cycles after both resets at power-up, more than %0.0f",
+                       delay, READY_AFTER_RESETS_PCLK));
+
+      // the window is loaded before the first link set and site
+      read_id(1'b0);
+      load_window(-10, 10);
+      send_random_link_set();
+      board.active_geometry = GEOMETRY_DEFAULT;
+      board.active_scales = SCALES_DEFAULT;
+      send_site(random_site());
+      fill_idle();
+      wait_drained(20000);
+    endtask
+
+    // a configuration of its own, checked on a site, then both resets and a site with no sweep
+    task config_trial(int trial, bit write_after);
+      logic [15:0] old_geometry;
+      logic [15:0] old_scales;
+      logic [15:0] new_geometry;
+      logic [15:0] new_scales;
+      logic [15:0] geometries[4];
+      logic [15:0] scales[4];
+      logic [31:0] rdata;
+      int errors_before;
+      int used;
+      bit allowed[4];
+      bit cleared;
+      real delay;
+      process trial_process;
+      trial_process = process::self();
+      trial_process.srandom(seed * 1000 + trial);
+      errors_before = error_count;
+
+      old_geometry = trial == 1 ? 16'h1213 : other_geometry(GEOMETRY_DEFAULT, GEOMETRY_DEFAULT);
+      old_scales = trial == 1 ? 16'h0203 : other_scales(SCALES_DEFAULT, SCALES_DEFAULT);
+      configure(old_geometry, old_scales);
+      send_sweep();
+      send_random_link_set();
+      send_site(random_site());
+      fill_idle();
+      wait_drained(20000);
+      wait_clk($urandom_range(0, 400));
+
+      new_geometry = other_geometry(GEOMETRY_DEFAULT, old_geometry);
+      new_scales = other_scales(SCALES_DEFAULT, old_scales);
+      reset_pair(write_after, write_after && trial % 4 == 0, new_geometry, new_scales, delay);
+
+      // candidates in order: reset values, the new GEOMETRY alone, both new values, the values before
+      // the resets. the writes go in that order, so a copy holds a prefix of them.
+      geometries = '{GEOMETRY_DEFAULT, new_geometry, new_geometry, old_geometry};
+      scales = '{SCALES_DEFAULT, SCALES_DEFAULT, new_scales, old_scales};
+      allowed = '{1'b1, 1'b0, 1'b0, 1'b0};
+      cleared = 1'b0;
+      if (write_after) begin
+        cleared = pending_cleared_at >= 0.0 && pending_cleared_at < fill_ready_rise_time;
+        allowed[1] = geometry_written_at < fill_ready_rise_time;
+        allowed[2] = scales_written_at < fill_ready_rise_time;
+        if (cleared)
+          allowed = '{1'b0, 1'b0, 1'b1, 1'b0};
+      end
+      send_random_link_set();
+      site_on_candidates(random_site(), 4, geometries, scales, used);
+      if (used < 0)
+        fail($sformatf("trial %0d: the first site after both resets matches no candidate configuration", trial));
+      else if (used == 3)
+        fail($sformatf("trial %0d: the first site after both resets used the configuration from before them (GEOMETRY %h, LINK_SCALE %h)",
+                       trial, old_geometry, old_scales));
+      else if (!allowed[used] && cleared)
+        fail($sformatf("trial %0d: STATUS.copy_pending read 0 before fill_ready rose, yet the first site used GEOMETRY %h and LINK_SCALE %h, not the values written after presetn",
+                       trial, geometries[used], scales[used]));
+      else if (!allowed[used])
+        fail($sformatf("trial %0d: the first site used GEOMETRY %h and LINK_SCALE %h, which were written after fill_ready rose",
+                       trial, geometries[used], scales[used]));
+      if (write_after && used >= 0)
+        used_count[used]++;
+      if (cleared)
+        cleared_count++;
+
+      // the registers read their reset values, or the values written after presetn
+      apb_read(ADDR_GEOMETRY, rdata);
+      apb_read(ADDR_LINK_SCALE, rdata);
+      if (error_count != errors_before)
+        $display("trial %0d failed, seed %0d: %s", trial, seed * 1000 + trial, trial_shape);
+    endtask
+
+    task clk_reset_trial();
+      real delay;
+      wait_clk($urandom_range(0, 400));
+      pulse_rst_n(4);
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+      plan_epoch = clk_epoch;
+      measure_ready(rst_n_rise_time, delay);
+      if (delay > clk_ready_delay_longest)
+        clk_ready_delay_longest = delay;
+
+      // the first copy after rst_n is the active configuration
+      send_random_link_set();
+      board.active_geometry = geometry_register;
+      board.active_scales = scales_register;
+      send_site(random_site());
+      fill_idle();
+      wait_drained(20000);
+    endtask
+
+    task run_reset_config();
+      power_up_trial();
+      for (int trial = 1; trial <= CONFIG_TRIALS; trial++)
+        config_trial(trial, 1'b0);
+      for (int trial = CONFIG_TRIALS + 1; trial <= CONFIG_TRIALS + WRITE_TRIALS; trial++)
+        config_trial(trial, 1'b1);
+
+      // rst_n alone, with pclk running
+      configure(other_geometry(GEOMETRY_DEFAULT, GEOMETRY_DEFAULT), other_scales(SCALES_DEFAULT, SCALES_DEFAULT));
+      send_sweep();
+      for (int trial = 0; trial < CLK_RESET_TRIALS; trial++)
+        clk_reset_trial();
+      check_status_settled();
+      $display("reset_config: %0d trials of both resets, fill_ready at most %0.1f pclk cycles after the later one; %0d of rst_n alone, at most %0.1f",
+               reset_trials, ready_delay_longest, CLK_RESET_TRIALS, clk_ready_delay_longest);
+      $display("reset_config: with writes after presetn, %0d sites on the reset values, %0d on the new GEOMETRY alone, %0d on both new values, %0d of them with copy_pending read 0 before fill_ready",
+               used_count[0], used_count[1], used_count[2], cleared_count);
+    endtask
+
     // scan shift
 
     task run_shift();
@@ -1832,6 +2299,8 @@ module dslash_tile_tb;
         "reset_clk": run_reset_clk();
         "reset_pclk": run_reset_pclk();
         "reset_both": run_reset_both();
+        "link_ahead": run_link_ahead();
+        "reset_config": run_reset_config();
         "shift": run_shift();
         default: fatal({"no run named ", test_name});
       endcase
