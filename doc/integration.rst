@@ -80,6 +80,10 @@ version field). The fill and result budgets stay at 400 ps outside the tile,
      - -
      - 260 to 345, 194 to 256, 157 to 207 ps
 
+Outside a reset, ``clk`` and ``pclk`` may each be stopped low between
+transfers. Configuration copies, copy_pending and STATUS then wait until both
+run, and the bounds of the Tile interface count only time in which both run.
+
 In functional use (``test_mode`` = 0) the scan clocks are not used and may be
 held low. In shift the test controller drives the four scan clocks separately,
 with rising edges at 0, 2.5, 5.0 and 7.5 ns of each 10 ns cycle. In a capture
@@ -116,10 +120,11 @@ during its reset, and ``pclk`` must run after a ``clk`` reset, because
      - 4 ``pclk`` cycles
      - ``pclk``
 
-What each reset clears is given in the Tile interface, section Resets. The
-first configuration copy after a reset of ``clk`` alone becomes the active
-configuration, so the host need not repeat a SWEEP. In ``test_mode`` both
-resets bypass their synchronizers and act as data of the scan clocks.
+At power-up, assert both resets together. What each reset clears is given in
+the Tile interface, section Resets. After a reset of ``clk``, alone or with
+``presetn``, the tile loads its active configuration from the APB registers,
+so the host need not repeat a SWEEP. In ``test_mode`` both resets bypass their
+synchronizers and act as data of the scan clocks.
 
 Router and result port
 ----------------------

@@ -117,7 +117,7 @@ No combinational path runs from an input port to an output port.
      - out
      - 1
      - ``pclk``
-     - Transfer complete, low while the ``pclk`` domain is in reset
+     - Transfer complete, low around ``presetn`` (see Resets)
    * - ``apb_pslverr``
      - out
      - 1
@@ -196,7 +196,8 @@ A beat is transferred on a rising edge of ``clk`` at which ``fill_valid`` and
 in the same cycle, and the tile does not require ``fill_valid`` to stay high
 until a transfer. Beats take effect in the order of their transfers. A beat
 that cannot take effect yet holds back the beats behind it, and ``fill_ready`` is
-low while it waits. The cycle in which ``fill_ready`` falls is not part of the
+low while it waits. Every such wait ends once the sites accepted before the
+beat have ended. The cycle in which ``fill_ready`` falls is not part of the
 specification, only the order and the outcome.
 
 .. list-table:: Fill beats
@@ -396,6 +397,9 @@ exactly, across group and site boundaries, when:
 - ``res_ready`` stays high,
 - no SWEEP beat waits for the sites in flight.
 
+With ``res_ready`` high and no other site accepted, the last result of a site
+leaves within 2 x 1,728 / LANES cycles of its SITE command.
+
 Both speed grades have these cycle counts and every latency of this
 document in ``clk`` cycles, so at 1.2 GHz a site takes 360 ns, and at 1.0 GHz
 (release 1.3) 432 ns.
@@ -424,8 +428,13 @@ Where requests meet
        both times.
    * - Two VECTOR writes to one entry
      - The later one in fill order is kept.
-   * - LINK beat while no buffer is FREE
+   * - LINK beat while no buffer is FREE and a site is accepted and
+       unfinished
      - The beat waits until a site ends and frees its buffer.
+   * - LINK beat while no buffer is FREE and no site is accepted (both
+       buffers COMPLETE)
+     - Accepted and discarded, STATUS.bad_beat set, not counted. Discarding
+       the beat avoids a deadlock with the SITE commands that must follow it.
    * - SITE while a COMPLETE buffer exists
      - Accepted. The oldest COMPLETE buffer becomes BOUND. At most two sites
        are accepted and unfinished at once, because there are two buffers.
@@ -461,10 +470,10 @@ be waiting in the output stage.
 APB registers
 -------------
 
-The slave follows APB3 with zero wait states outside reset. Registers are
-32-bit words decoded on ``apb_paddr[11:2]``. APB3 has no byte strobes, so a
-transfer whose byte offset ``apb_paddr[1:0]`` is not 00 is refused, read or
-write, at every offset (see the refused cases below).
+The slave follows APB3, with wait states only around ``presetn`` (see
+Resets). Registers are 32-bit words decoded on ``apb_paddr[11:2]``. APB3 has no
+byte strobes, so a transfer whose byte offset ``apb_paddr[1:0]`` is not 00 is
+refused, read or write, at every offset (see the refused cases below).
 
 .. note:: Changes in release 1.2
 
@@ -505,7 +514,8 @@ write, at every offset (see the refused cases below).
      - STATUS
      - RO
      - 0x0000_0000
-     - [0] idle, [1] bad_beat, [2] copy_pending, [31:16] sites_done
+     - [0] idle, [1] bad_beat, [2] copy_pending, [15:3] read as 0,
+       [31:16] sites_done
 
 The version field counts the tile's releases and is changed in every release
 that changes the layout.
@@ -556,12 +566,15 @@ configuration.
      - A beat has been discarded since the last ``clk`` reset (sticky)
    * - copy_pending
      - Set by an accepted write to GEOMETRY or LINK_SCALE, cleared when a
-       copy that began after that write has landed in the ``clk`` domain
+       copy that began after that write has landed in the ``clk`` domain, at
+       most 16 ``pclk`` cycles after the access phase of the write
    * - sites_done
      - Sites whose twelfth result has left the result port, modulo 65,536
 
 The fields idle, bad_beat and sites_done are copied from the ``clk`` domain
-by the configuration handshake and can be a few hundred nanoseconds old.
+by the configuration handshake and are at most 12 ``pclk`` cycles old when the
+read completes. A ``clk`` reset reaches them like any other change, as idle 1,
+bad_beat 0 and sites_done 0.
 
 A transfer is refused with ``apb_pslverr`` high, ``apb_prdata`` 0 and no
 effect in these cases:
@@ -578,8 +591,9 @@ Resets
 Each reset is sampled by a synchronizer of three stages on its own clock, and
 the clock must run during the reset. The synchronized reset clears the domain
 synchronously. No port accepts a transfer while the logic behind it is in
-reset. A fill beat transferred after ``rst_n`` falls at the port but before
-``fill_ready`` falls is lost with the rest of the ``clk`` state.
+reset. Fill beats transferred after ``rst_n`` falls at the port but before
+``fill_ready`` falls are lost with the rest of the ``clk`` state, though a
+VECTOR or LINK beat among them may still write its entry or its elements.
 
 .. list-table::
    :header-rows: 1
@@ -594,39 +608,54 @@ reset. A fill beat transferred after ``rst_n`` falls at the port but before
      - 4 ``clk`` cycles
      - ``clk`` during the reset, ``pclk`` after it until ``fill_ready`` rises
      - Accepted sites, results in the output stage, link buffer states (both
-       FREE), bad_beat, sites_done, the shadow copy; the active configuration is
-       reloaded from the first copy after the reset
+       FREE, with no beats counted), bad_beat, sites_done, the shadow copy and
+       the active configuration, both reloaded as described below
      - Window and link buffer contents, the APB registers, the ``pclk``
        domain
    * - ``presetn`` alone
-     - 4 ``pclk`` cycles (40 ``clk`` cycles)
+     - 4 ``pclk`` cycles
      - ``pclk``
      - APB registers (reset values), copy_pending, the ``pclk`` side of the
        configuration handshake
      - The whole ``clk`` domain, including the active configuration
    * - Both
-     - Each its own minimum, in any order or overlap
+     - Low together at the ports for at least a moment, in any order, each
+       for its own minimum
      - Both
      - Both of the above
      - Window and link buffer contents
 
-An entry named by a VECTOR beat transferred shortly before ``rst_n`` holds
-either its old or its new vector, and the other entries are unchanged. A
-configuration copy that either reset interrupts lands whole or not at all.
+Resets that are never low together at the ports act as if each were alone.
+Because the APB registers power up with random contents, the reset
+configuration is active after power-up without a SWEEP only if ``presetn``
+overlapped ``rst_n``.
+
+An entry named by a VECTOR beat that has not been written when ``rst_n`` falls
+at the port (one that waits for a bank or for a neighbor's site, a beat behind
+it, or one taken in the last cycles before) holds either its old or its new
+vector, and the other entries are unchanged. A configuration copy that either
+reset interrupts lands whole or not at all.
 
 After ``rst_n`` ends, ``fill_ready`` stays low until a fresh copy of the APB
-registers has landed in the ``clk`` domain, which needs ``pclk`` to run. That
-first copy also becomes the active configuration, as a SWEEP would load it, so
-the first site after a ``clk`` reset uses the programmed GEOMETRY and
-LINK_SCALE without a SWEEP. ``res_valid`` is low during the reset, and the APB
-slave keeps working.
+registers has landed in the ``clk`` domain, which takes at most 20 ``pclk``
+cycles while ``pclk`` runs. When ``presetn`` overlapped ``rst_n``, the copy is
+taken after ``presetn`` has ended too, the 20 cycles count from the end of the
+later reset, and the copy holds the reset values or what was written after
+``presetn`` ended. The copy becomes the active configuration, as a SWEEP would
+load it. The first site after a ``clk`` reset, alone or with ``presetn``,
+therefore uses the GEOMETRY and LINK_SCALE that the registers read, without a
+SWEEP. ``res_valid`` is low during the reset, and the APB slave keeps working.
 
-During ``presetn`` the ``apb_pready`` output is low, so an access begun in the
-reset or in the first cycle after it is extended until the synchronized reset
-has ended and then completes normally. The ``clk`` domain keeps running. Its
-shadow copy receives the reset values with the next handshake, and the active
-configuration changes only at the next SWEEP. STATUS reads 0 until the first
-status copy after the reset has arrived.
+The ``clk`` domain keeps running during ``presetn``. ``apb_pready`` falls at
+the third rising ``pclk`` edge after ``presetn`` falls at the port and rises at
+the fourth after it rises (an edge later when ``presetn`` changes close to an
+edge). An access phase in that time completes at the first edge with
+``apb_pready`` high, and every other access has zero wait states. STATUS reads
+0 for at most 12 ``pclk`` cycles after ``presetn`` ends, and the shadow copy
+holds the reset values, or what was written since, from 12 ``pclk`` cycles
+after it ends. A SWEEP before then may load an older copy, and a write that
+``presetn`` reaches before its copy has landed is lost. After ``presetn``
+alone, the active configuration changes only at the next SWEEP.
 
 Test mode
 ---------
