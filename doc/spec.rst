@@ -230,9 +230,12 @@ cycle in which its bank is not read, which leaves it seven cycles in nine. The
 fill unit compares the site of each VECTOR write with the sixteen neighbor
 addresses of each accepted site, 32 comparisons of 8 bits, and holds the write
 until those sites have ended. Accepted sites need nothing more from the fill
-port, so this wait always ends. A SWEEP waits until all accepted sites have
-ended and then loads the active configuration, so an APB write cannot change a
-site in flight.
+port, so this wait always ends. A LINK beat that finds no buffer FREE waits in
+the same way for the site that holds a buffer. With no site accepted, both
+buffers hold complete sets whose SITE commands come behind the beat, so the
+fill unit discards the beat uncounted and sets bad_beat rather than wait for
+ever. A SWEEP waits until all accepted sites have ended and then loads the
+active configuration, so an APB write cannot change a site in flight.
 
 The sequencer keeps an output credit count, which starts at the FIFO depth of
 2 x LANES. It reserves LANES credits when a group starts and frees one when a
@@ -274,8 +277,9 @@ Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``config_sync`` runs a four-phase request and acknowledge loop without pause.
-The ``pclk`` side loads a 32-bit snapshot of LINK_SCALE[15:0] and
-GEOMETRY[15:0] and raises the request. The ``clk`` side sees it through a
+The ``pclk`` side loads a snapshot of LINK_SCALE[15:0] and GEOMETRY[15:0],
+with a bit that is set when the second and third stages of the ``presetn``
+synchronizer are both high, and raises the request. The ``clk`` side sees it through a
 two-stage synchronizer, copies the snapshot into its shadow, captures its
 status word into a hold register and raises the acknowledge. The ``pclk`` side
 sees the acknowledge, captures the status word and lowers the request, and the
@@ -297,10 +301,16 @@ The registered outputs hold ``fill_ready``, ``res_valid`` and ``apb_pready``
 low on timed paths, so no reset reaches a port handshake through an untimed
 path. A reset of at least four cycles at the port gives at least four cycles
 of synchronized reset at every stage, which is the minimum length in the Tile
-interface. When ``rst_n`` ends alone, ``config_sync``
-copies the configuration into ``clk`` again without being asked, and
-``fill_ready`` stays low until that copy has landed. ``test_mode`` bypasses
-both synchronizers.
+interface. After ``rst_n``, ``fill_ready`` stays low until ``config_sync``
+has delivered a configuration that the fill unit loads as a SWEEP would. It is
+the second copy to land after the reset, or a later one if that copy's
+``presetn`` bit is clear. The second copy's request rises at least three
+``pclk`` edges after the ``pclk`` side lowered the first one's, which the
+``clk`` side saw after its reset, so a ``presetn`` that was low at the port
+before ``rst_n`` ended has either reset the APB registers ahead of that
+snapshot or is still in the synchronizer's last two stages and clears its bit.
+The copy therefore holds the reset values or later writes. ``test_mode``
+bypasses both synchronizers.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -1013,6 +1023,15 @@ the RTL, and its scoreboard is checked against the model on committed cases.
      - Both resets from a random state, in each cycle of a transfer between
        the clocks, with a misaligned write after some of the ``presetn``
        pulses
+   * - reset_config
+     - Both resets low together at random offsets, mostly at their minimum
+       lengths, at power-up and after a programmed and swept configuration,
+       then a site without a SWEEP on the reset values, and writes right
+       after ``presetn``. The time from the later reset to ``fill_ready`` is
+       held to 20 ``pclk`` cycles.
+   * - link_ahead
+     - Three link sets sent ahead of their SITE commands, the third discarded,
+       and a set that meets no FREE buffer while results are held
    * - shift
      - Random scan patterns for shift power
 
