@@ -79,16 +79,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=backpressure",
+      "+test=backpressure+link_ahead",
       "+test=neighbors",
       "+test=neighbor_load",
       "+test=sweeps",
       "+test=cases",
       "+test=apb",
-      "+test=reset_clk",
-      "+test=reset_pclk",
+      "+test=reset_clk+reset_pclk",
       "+test=reset_both",
-      "+test=link_ahead",
       "+test=reset_config",
       "+test=shift"
     ],

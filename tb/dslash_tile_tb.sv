@@ -1842,6 +1842,8 @@ module dslash_tile_tb;
       link_set_t sets[3];
       logic [31:0] status;
       int waited[2];
+      int sites_before;
+      sites_before = board.sites_finished;
       bring_up();
       read_id(1'b0);
       configure(GEOMETRY_DEFAULT, random_scales(-3, 1));
@@ -1894,7 +1896,7 @@ module dslash_tile_tb;
         fail("STATUS.bad_beat is set after link sets that waited for sites in flight");
       check_status_settled();
       $display("link_ahead: %0d sites checked, sets behind sites held up to %0d and %0d cycles, fill_ready low at most %0d cycles with no site in flight",
-               board.sites_finished, waited[0], waited[1], fill_low_longest);
+               board.sites_finished - sites_before, waited[0], waited[1], fill_low_longest);
     endtask
 
     // the configuration after both resets
@@ -2287,23 +2289,36 @@ module dslash_tile_tb;
         watchdog();
       join_none
       $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-      case (test_name)
-        "workload": run_workload();
-        "stalls": run_stalls();
-        "backpressure": run_backpressure();
-        "neighbors": run_neighbors();
-        "neighbor_load": run_neighbor_load();
-        "sweeps": run_sweeps();
-        "cases": run_cases();
-        "apb": run_apb();
-        "reset_clk": run_reset_clk();
-        "reset_pclk": run_reset_pclk();
-        "reset_both": run_reset_both();
-        "link_ahead": run_link_ahead();
-        "reset_config": run_reset_config();
-        "shift": run_shift();
-        default: fatal({"no run named ", test_name});
-      endcase
+
+      // tests joined by + run one after another, each from its own bring-up
+      begin
+        string tests[$];
+        int start;
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+          if (i == test_name.len() || test_name[i] == "+") begin
+            tests.push_back(test_name.substr(start, i - 1));
+            start = i + 1;
+          end
+        foreach (tests[t])
+          case (tests[t])
+            "workload": run_workload();
+            "stalls": run_stalls();
+            "backpressure": run_backpressure();
+            "neighbors": run_neighbors();
+            "neighbor_load": run_neighbor_load();
+            "sweeps": run_sweeps();
+            "cases": run_cases();
+            "apb": run_apb();
+            "reset_clk": run_reset_clk();
+            "reset_pclk": run_reset_pclk();
+            "reset_both": run_reset_both();
+            "link_ahead": run_link_ahead();
+            "reset_config": run_reset_config();
+            "shift": run_shift();
+            default: fatal({"no run named ", tests[t]});
+          endcase
+      end
       finish_bench();
     endtask
 
