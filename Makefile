@@ -91,7 +91,8 @@ include flow/backend.mk
 include flow/views.mk
 include flow/release.mk
 
-.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare macro-power second-power repair-stages
+.PHONY: pin-order picture ir-maps list-spares power-report slack-report port-compare macro-power second-power repair-stages \
+	recover-plants
 
 # documents drawn from the layout and sign-off results at hand, which these targets never rebuild
 # RUN names the run that made those results, and the pictures carry it
@@ -176,6 +177,26 @@ final-checks: $(FINAL)/dslash_tile.gds $(NETLIST)
 		cmp -s $(LAYOUT_DIR)/bumps.toml signoff/bumps.toml || { echo "final-checks: signoff/bumps.toml differs from the final grid"; status=1; }; \
 	exit $$status
 
+# the recovery stage's hold and electrical checks, each run on a copy of the routed database with a planted limit
+# (RECOVER_CHECK_PLANT), must stop the stage
+RECOVER_PLANTS := hold slew
+
+recover-plants: $(FLOW)/eco.odb
+	@status=0; \
+	for plant in $(RECOVER_PLANTS); do \
+		dir=$(FLOW)/recover_plant_$$plant; \
+		rm -rf $$dir && mkdir -p $$dir && cp $(FLOW)/eco.odb $$dir/ || exit 1; \
+		if FLOW_RESULTS=$$dir RECOVER_CHECK_PLANT=$$plant $(call layout,flow/recover.tcl) > $$dir/recover.log 2>&1; then \
+			echo "recover-plants: $$plant: the stage passed"; status=1; \
+		elif grep -q "^recover: RECOVER_CHECK_PLANT=$$plant is set" $$dir/recover.log && \
+			grep -q "recover: the swaps left" $$dir/recover.log; then \
+			echo "recover-plants: $$plant: stage failed as it should, $$(grep -h '^recover: [0-9]* hold ends miss' $$dir/recover.log)"; \
+		else \
+			echo "recover-plants: $$plant: the stage failed before its checks"; tail -5 $$dir/recover.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # the router's own reports by class: detailed route, ECO and the check after fill
 ROUTE_REPORTS := $(FLOW)/route_drc.rpt $(FLOW)/eco_drc.rpt $(FINAL)/route_drc.rpt
 
@@ -255,11 +276,12 @@ slack-report:
 # PORT_PLANT names a patch that make applies to a copy of the current RTL, to see the comparison fail on a planted change
 PORT_COMPARE ?= build/port_compare
 PORT_RELEASE := $(PORT_COMPARE)/release_1_4
-PORT_TESTS := $(shell python3 -c "import json; print(' '.join(arg.removeprefix('+test=') for arg in json.load(open('design.json'))['bench']['plusargs']))")
+PORT_TESTS := $(shell git show $(RELEASE_1_4_COMMIT):design.json 2>/dev/null | \
+	python3 -c "import json, sys; print(' '.join(arg.removeprefix('+test=') for arg in json.load(sys.stdin)['bench']['plusargs']))")
 SRAM_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v
 PORT_JOBS ?= 4
 PORT_VERSION ?=
-PORT_MAX_SHIFT := 0
+PORT_MAX_SHIFT ?= 0
 PORT_PLANT ?=
 PORT_CURRENT_DUMPS := $(PORT_TESTS:%=$(PORT_COMPARE)/current/%.vcd)
 PORT_RELEASE_DUMPS := $(PORT_TESTS:%=$(PORT_RELEASE)/%.vcd)

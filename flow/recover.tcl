@@ -219,17 +219,123 @@ for {set round 1} {$round <= 5} {incr round} {
 if {$worse > 0} {
     error "recover: $worse ends are still slower than before the swaps"
 }
+
+# pins over a slew, capacitance or fanout limit in any mode, by the database's instance name and pin
+proc electrical_pins {} {
+    global modes_timed
+    set pins {}
+    foreach mode $modes_timed {
+        set_mode $mode
+        with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+        foreach line [split $text \n] {
+            if {![string match *VIOLATED* $line]} continue
+            if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+                error "recover: unparsed line of the electrical check: $line"
+            }
+            dict set pins $name 1
+        }
+    }
+    set_mode func
+    return [dict keys $pins]
+}
+
+# RECOVER_CHECK_PLANT=hold adds 50 ps of hold uncertainty and =slew a 5 ps transition limit, to see the checks
+# below take swaps back and fail; never in the flow
+if {[info exists ::env(RECOVER_CHECK_PLANT)]} {
+    foreach mode $modes_timed {
+        set_mode $mode
+        switch -- $::env(RECOVER_CHECK_PLANT) {
+            hold { set_clock_uncertainty -hold 50 [all_clocks] }
+            slew { set_max_transition 5 [current_design] }
+            default { error "recover: unknown RECOVER_CHECK_PLANT '$::env(RECOVER_CHECK_PLANT)'" }
+        }
+    }
+    set_mode func
+    puts "recover: RECOVER_CHECK_PLANT=$::env(RECOVER_CHECK_PLANT) is set, so the checks below must fail"
+}
+
+# a slower cell drives a weaker edge: any swapped cell on a pin over a limit, driving its net or an input of its
+# cell, is taken back
+for {set round 1} {$round <= 5} {incr round} {
+    set pins [electrical_pins]
+    set undone 0
+    set unmatched 0
+    foreach pin $pins {
+        # a port, or a pin that the database names otherwise, is left to the check below
+        set slash [string last / $pin]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$slash < 0 || $inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            incr unmatched
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set names [concat [list [$inst getName]] [side_drivers [list [$inst getName]]]]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend names [[$other getInst] getName]
+                }
+            }
+        }
+        foreach name $names {
+            if {[dict exists $original $name]} {
+                [$block findInst $name] swapMaster [dict get $original $name]
+                dict unset original $name
+                incr undone
+            }
+        }
+    }
+    puts "recover: electrical check $round, [llength $pins] pins over a limit ($unmatched of them ports or not found),\
+        $undone swaps taken back"
+    if {$undone == 0} break
+}
+
 puts "recover: [dict size $original] cells on a slower threshold voltage"
 report_cell_shares recover_swapped
 
 # what the swaps did to the paths through cells that were not swapped: any setup end under the kept slack that met
-# it before, hold end that misses, or slew, capacitance or fanout limit that is broken is reported, and fails the stage
+# it before is taken back above, and any hold end that misses, or slew, capacitance or fanout limit that is broken,
+# fails the stage
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format end
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
+
+set hold_missed 0
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    with_output_to_variable text [list report_checks -path_delay min -scenes $scene -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1 -format end -no_line_splits]
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            if {[incr hold_missed] <= 20} {
+                puts "recover: $scene hold miss: [string trim $line]"
+            }
+        }
+    }
+}
+
+set electrical 0
+foreach mode $modes_timed {
+    set_mode $mode
+    set broken [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+    foreach count $broken {
+        if {![string is integer -strict $count]} {
+            error "recover: unreadable violation count '$count' in mode $mode"
+        }
+    }
+    puts "recover: $mode slew, capacitance and fanout violations: [join $broken {, }]"
+    incr electrical [tcl::mathop::+ {*}$broken]
+}
+set_mode func
+
+puts "recover: $hold_missed hold ends miss, $electrical slew, capacitance or fanout violations"
+if {$hold_missed > 0 || $electrical > 0} {
+    error "recover: the swaps left $hold_missed hold misses and $electrical electrical violations"
+}
 
 write_db $results/recover.odb
 write_def $results/recover.def
