@@ -145,12 +145,13 @@ proc seat_group {group centre_x centre_y} {
 }
 
 # spread of a group's cells about their mean, largest and for the tie cells, in um
+# measured on the cells' origins, as the final check reads them from the DEF
 proc group_spread {group} {
     global block dbu order
     set points {}
     foreach kind $order {
-        set box [[$block findInst spare_${group}_$kind] getBBox]
-        dict set points $kind [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        lassign [[$block findInst spare_${group}_$kind] getLocation] x y
+        dict set points $kind [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
     set xs [lmap point [dict values $points] { lindex $point 0 }]
     set ys [lmap point [dict values $points] { lindex $point 1 }]
@@ -221,8 +222,12 @@ if {$widest > 5.0} {
 }
 
 # kept from repair
-# a dont_touch cell or net takes no new connection, so a later fix must lift it first
+# a dont_touch cell or net takes no new connection, so a later fix must lift it first. the cells are FIRM as
+# well, since the legalization of the tree's and the repairs' buffers would otherwise spread a group
 set_dont_touch [concat $spare_cells $spare_nets]
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
 
 # supplies of the spares
 global_connect
