@@ -379,7 +379,7 @@ reset-sim:
 	@grep -h "reset_tb:\|reset simulation" $(FLOW)/reset_sim/reset_sim.log | tail -5
 	@grep -q "^reset simulation PASS" $(FLOW)/reset_sim/reset_sim.log
 
-# mutant 109 of sign-off's draw (request_first without its row term) survives, because its extra vector and
+# mutant 109 of the draws of releases 1.3 and 1.4 (request_first without its row term) survived, because its extra vector and
 # reference loads at rows 1 and 2 of column 0 repeat values that still hold; the probe asserts that hold in every
 # lane over the two cycles after each load, in every bench test
 BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
