@@ -41,10 +41,11 @@ Release 1.4 is timed with ``clk`` at 0.833 ns and ``pclk`` and the scan clocks
 at 10 ns. Its views are those of its commit ``c0a5725`` (run AO); release
 1.3's views, timed with ``clk`` at 1.0 ns, are those of its commit
 ``a1691a8``. The views in ``views/`` (section Hand-off views) are those of
-the current tree's layout, run AW of the record "Power margin": release
-1.4's function and interface laid out anew with power recovery, not a
-release, with release 1.4's LEF and pin list byte for byte and timing models
-of its own. The ID register's version field tells the two apart on
+the current tree's layout, run BF of the record "Link sets ahead of their
+sites, and both resets": release 1.4's interface with the mended fill port
+and configuration after both resets, laid out anew with power recovery, not
+a release, with release 1.4's LEF and pin list byte for byte and timing
+models of its own. The ID register's version field tells the two apart on
 the chip: 0x05 is release 1.4, 0x04 release 1.3 (Tile interface, section ID
 version field). The fill and result budgets stay at 400 ps outside the tile,
 48% of the 1.2 GHz cycle, because the router is adjacent.
@@ -215,8 +216,8 @@ The functional peak is the full twelve-RHS batch on random data, and the shift
 peak is shifting random patterns. The static drop is judged at SS, 0.63 V, at
 the peak power of each mode, against 2.4% per rail (3% at 1.25 times the
 peak). The figures below are those of run AO, the layout of release 1.4,
-and of run AW, the current tree's layout (record "Power margin"). The maps
-in ``doc/images`` are run AW's, drawn by ``make ir-maps`` from the voltage
+and of run BF, the current tree's layout. The maps in ``doc/images`` are run
+BF's, drawn by ``make ir-maps`` from the voltage
 files of its two sign-off runs, with both rails on one colour scale, the
 bump feed points and the worst point marked. The macro power is taken at 1.2 GHz
 (specification, section Power grid and IR drop; ``make macro-power``).
@@ -242,22 +243,24 @@ in ``shift`` (drop 0.21%), record "Release 1.3".
      - 7.4 mW (3.4 mW of it macros, idle at 0.24 mW each)
      - 1.30 mV (0.21%) at (221.3, 120.2) um, a clock leaf buffer
      - 1.30 mV (0.21%) at (167.7, 122.6) um, a clock buffer
-   * - ``func``, run AW
-     - 30.7 mW (13.8 mW of it macros, 16.9 mW standard cells, 1.9 mW
+   * - ``func``, run BF
+     - 30.5 mW (13.8 mW of it macros, 16.7 mW standard cells, 1.9 mW
        leakage)
-     - 6.20 mV (0.98%) at (158.3, 86.1) um, a delay cell on a bank's clock
-       gate
-     - 6.88 mV (1.09%) at (80.6, 69.7) um, among the lanes' cells
-   * - ``shift``, run AW
-     - 7.2 mW (3.4 mW of it macros)
-     - 1.29 mV (0.21%) at (221.2, 120.2) um, beside a clock leaf buffer
-     - 1.26 mV (0.20%) at (167.7, 122.6) um, a clock buffer
+     - 7.02 mV (1.11%) at (117.3, 75.9) um, a clock buffer among the lanes
+     - 7.06 mV (1.12%) at (74.8, 63.2) um, a clock buffer among the lanes
+   * - ``shift``, run BF
+     - 7.1 mW (3.4 mW of it macros)
+     - 1.27 mV (0.20%) at (151.0, 132.0) um, beside a clock buffer
+     - 1.26 mV (0.20%) at (177.8, 122.6) um, a clock buffer
 
-The power window of ``func`` runs from 3,301 to 9,787 ns of the workload,
-all twelve RHS computing, and that of ``shift`` from 3,341 to 6,341 ns of
-shifting random patterns, with ``clk`` at 0.833 ns. The drop is at most 1.13%
-against the limit of 2.4%. The macro power is the specification's figure for
-each macro access, added to the Liberty's, so the figures are estimates.
+The power window of ``func`` covers 6,486 ns of the workload with all twelve
+RHS computing, and that of ``shift`` 3,000 ns of shifting random patterns,
+with ``clk`` at 0.833 ns. The bench places both after its loading phase. In
+run BF they start at 3,361 and 3,401 ns, 60 ns later than in release 1.4,
+because ``fill_ready`` rises one configuration copy later after reset. The
+drop is at most 1.13% against the limit of 2.4%. The macro power is the
+specification's figure for each macro access, added to the Liberty's, so the
+figures are estimates.
 
 .. image:: images/ir_func.png
 
@@ -404,9 +407,9 @@ a lost exception reason and a port budget that differs from the
 specification's. On the views of run AO (release 1.4) every port sat at
 its DEF pin, and the largest difference between a model and the flat timing
 was 1.45 ps (``shift`` at SS, ``scan_out[11]``); in ``func`` it was 0.74 ps.
-On the committed views of run AW they were 1.10 ps (``shift`` and
-``capture`` at SS, ``scan_out[11]``) and 0.78 ps in ``func``. The LEF and the
-pin list are release 1.3's byte for byte, so the releases and run AW share
+On the committed views of run BF they were 1.09 ps (``shift`` and
+``capture`` at SS, ``scan_out[10]``) and 0.74 ps in ``func``. The LEF and the
+pin list are release 1.3's byte for byte, so the releases and run BF share
 one abstract and differ in their timing models alone.
 
 Any figure on a path through the SRAM macros rests on their typical-only

@@ -950,6 +950,12 @@ placed instances, and the final layout must lie within 5% of it (50,350 to
        routes changes the cells of failing paths alone, which leaves fewer
        hold buffers and repair cells, and the power recovery stage swaps
        threshold voltages without adding cells (record "Power margin").
+   * - Run BF, the mended fill port and configuration after both resets
+     - 54,221
+     - The mends add four registers and no operator, and synthesis builds
+       41,007 cells against release 1.4's 41,179; run AW's flow, with the
+       spare cells held in place (record "Link sets ahead of their sites,
+       and both resets").
 
 LANES = 3 would land near 43,000, so LANES = 4 stays. A count is never a
 reason to keep redundant logic or to add any.
@@ -1035,11 +1041,11 @@ the RTL, and its scoreboard is checked against the model on committed cases.
    * - shift
      - Random scan patterns for shift power
 
-In the sign-off run of commit ``056bf92`` (``--only
-lock,design,bench,coverage,mutants``) the runs together reach 99.3% of the
-RTL's lines (740 of 745) and 99.2% of its branches (264 of 266). Of the
-mutants that the sign-off command draws, 29 of 30 over all modules and 19 of
-20 in control logic are caught. The two survivors change behaviour only
+In run BF's sign-off (record "Link sets ahead of their sites, and both
+resets") the runs together reach 99.3% of the RTL's lines (753 of 758)
+and 99.3% of its branches (265 of 267). Of the mutants that the sign-off
+command draws, 29 of 30 over all modules and 19 of 20 in control logic are
+caught. The two survivors change behaviour only
 under an ``rst_n`` pulse of one cycle, which the Tile interface forbids (its
 minimum is four): a stuck reset term of ``res_valid`` in the output stage, and
 a link buffer bound by a SITE in the first cycle of reset. Neither is
