@@ -268,7 +268,8 @@ neighbor, as stored and not its adjoint. The tile transposes and conjugates it.
 
 The tile keeps two link buffers, each of which holds one link set. A LINK beat
 is written in two cycles, so ``fill_ready`` is low in the cycle after each
-accepted LINK beat and a link set takes at least 72 cycles. A buffer is in one
+accepted LINK beat, written or discarded, and a link set takes at least 72
+cycles. A buffer is in one
 of three states.
 
 .. list-table:: Link buffer states
