@@ -562,3 +562,43 @@ placement-estimated wires. Area is the design area that the layout reports
      - not routed
      - not read
      - Power margin
+   * - BD
+     - scratch
+     - ``make gds THREADS=8``, the first version of the mended RTL (``presetn`` bit from all three synchronizer stages), recovery stage with its new checks and no take-back; stopped by those checks on two slew violations
+     - +6.9 (flow, ECO)
+     - 0
+     - not judged
+     - 0 router violations
+     - not judged
+     - not read
+     - Link sets ahead of their sites, and both resets
+   * - BE
+     - scratch
+     - ``make gds THREADS=8``, the mended RTL with the recovery stage's take-back; ``dslash_tile`` whole: SIGNOFF FAIL on the bench's fourteen runs (twelve at most); spare group 19 spread 5.2 um in the final DEF; not taken
+     - +18.0
+     - 0
+     - +14.1 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,804
+     - Link sets ahead of their sites, and both resets
+   * - BF
+     - ``c28f29f``
+     - ``make gds THREADS=8`` (final DEF sha256 ``520393b3fc99...``), both configurations whole with ``--record``: SIGNOFF PASS, 16.704 mW in the standard cells
+     - +16.0
+     - 0
+     - +13.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,796
+     - Link sets ahead of their sites, and both resets
+   * - BG
+     - ``52ece0c``
+     - ``make signoff THREADS=8`` from a clean clone with the lock beside it (DEF equal to BF's)
+     - +16.0
+     - 0
+     - +13.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,796
+     - Link sets ahead of their sites, and both resets
