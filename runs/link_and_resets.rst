@@ -48,8 +48,8 @@ after such a ``presetn`` (below).
 
 A first version took the bit from all three stages (run BD). The first
 stage may be metastable and fans out only to the second, so the bit now
-comes from the second and third, the pair that already gives the port
-handshake registers their early reset.
+comes from the second and third. The second stage's output already gives
+the port handshake registers their early reset.
 
 The recovery stage's checks. ``flow/recover.tcl`` said that a hold miss or
 a broken slew, capacitance or fanout limit after its threshold voltage swaps
