@@ -288,23 +288,22 @@ update-views``: every port at its DEF pin, the largest model-to-flat
 difference 1.09 ps (0.74 ps in ``func``), LEF and pin list unchanged byte for
 byte.
 
-The drc check on run BF's GDS: the whole run's draw and seeds 1 to 6, each
-run with ``--only drc`` at one thread, six side by side (``make drc-draws
-SEEDS="1 2 3 4 5 6" THREADS=1``), tabulated by ``make drc-table``:
+The drc check on run BF's GDS: the whole run's draw and seeds 1 to 12, each
+run with ``--only drc``, seeds 1 to 6 side by side at one thread (``make
+drc-draws SEEDS="1 2 3 4 5 6" THREADS=1``) and seeds 7 to 12 at two
+(``THREADS=2``), tabulated by ``make drc-table``:
 
 .. code-block:: text
 
-    union: 278 of the 544 windows that hold layout (51.1%), 616 windows on the die, over 7 draws with 0 judged markers
+    union: 354 of the 544 windows that hold layout (65.1%), 616 windows on the die, over 13 draws with 0 judged markers
     windows  class              count  signal_mm  signal_%  clock_mm  clock_%  cells_um2  cells_%
-    judged   all                  278      442.1      81.1      18.6     93.8       7139     97.4
-    undrawn  macro interior        48       20.9       3.8       0.3      1.4          0      0.0
-    undrawn  macro edge            71       33.2       6.1       0.3      1.5         50      0.7
-    undrawn  all                  266      103.2      18.9       1.2      6.2        188      2.6
+    judged   all                  354      483.2      88.6      19.3     97.4       7300     99.6
+    undrawn  macro interior        36       13.0       2.4       0.1      0.7          0      0.0
+    undrawn  macro edge            46       17.8       3.3       0.1      0.6          8      0.1
+    undrawn  all                  190       62.1      11.4       0.5      2.6         26      0.4
 
-Seeds 7 to 12, which the releases' records add, were not run for lack of
-time, so 18.9% of the signal wiring (54.1 mm of its 103.2 mm over or beside
-the macros) lies in windows that no draw judged (run AW: 12.6% over
-thirteen draws).
+So 11.4% of the signal wiring (30.8 mm of its 62.1 mm over or beside the
+macros) lies in windows that no draw judged (run AW: 12.6%).
 
 Rebuild
 -------
@@ -341,8 +340,8 @@ What failed or went unchecked
   RTL.
 - Run BE was signed off in ``dslash_tile`` alone and not taken; only run BF
   was signed off in both configurations.
-- The drc check judged 278 of the 544 windows that hold layout in seven
-  draws; 18.9% of the signal wiring lies in windows that no draw judged.
+- The drc check judged 354 of the 544 windows that hold layout in thirteen
+  draws; 11.4% of the signal wiring lies in windows that no draw judged.
 - The bound of 20 ``pclk`` cycles from the end of ``rst_n`` alone to
   ``fill_ready`` is measured and printed by ``reset_config`` (at most 11.6
   cycles) but asserted only after both resets.
