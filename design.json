@@ -78,7 +78,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls+last_group_hold",
       "+test=backpressure+link_ahead",
       "+test=neighbors",
       "+test=neighbor_load",

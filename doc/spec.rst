@@ -1003,6 +1003,10 @@ the RTL, and its scoreboard is checked against the model on committed cases.
        ``site_cycles``, ``lanes`` and the power window
    * - stalls
      - ``res_ready`` low long enough to use every output credit
+   * - last_group_hold
+     - A lone site with ``res_ready`` low from one of the first results of
+       its last group, and STATUS read across more than the age bound of its
+       fields while the results wait
    * - backpressure
      - Fill back-pressure and LINK beats back to back
    * - neighbors

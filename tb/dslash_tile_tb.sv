@@ -11,6 +11,7 @@ module dslash_tile_tb;
   localparam int FILL_WAIT_LIMIT = 20000;
   localparam int APB_WAIT_LIMIT = 50;
   localparam int STATUS_SETTLE_CYCLES = 1000;
+  localparam real STATUS_AGE_NS = 13 * 2.0 * PCLK_HALF_NS;
   localparam int SHADOW_AFTER_WRITE_PCLK = 13;
   localparam int SHADOW_AFTER_RESET_PCLK = 40;
   localparam int MAX_ERRORS = 20;
@@ -20,6 +21,8 @@ module dslash_tile_tb;
   localparam int LOAD_WINDOW_AFTER = 16;
   localparam int FILL_STALL_LIMIT = 200;
   localparam int RESULT_HOLD_CYCLES = 2500;
+  localparam int LAST_GROUP_TRIALS = 3;
+  localparam int LAST_GROUP_HOLD_PCLK = 30;
   localparam real READY_AFTER_RESETS_PCLK = 20.0;
   localparam int CONFIG_TRIALS = 24;
   localparam int WRITE_TRIALS = 16;
@@ -305,6 +308,7 @@ module dslash_tile_tb;
     bit busy_last = 1'b0;
     bit bad_last = 1'b0;
     longint busy_change_cycle = 0;
+    realtime busy_change_time = 0.0;
     longint bad_change_cycle = 0;
     longint done_change_cycle = 0;
     longint status_blind_until = 0;
@@ -434,6 +438,7 @@ module dslash_tile_tb;
       if (busy != busy_last) begin
         busy_last = busy;
         busy_change_cycle = clk_cycle;
+        busy_change_time = $realtime;
       end
       if (board.bad_beat != bad_last) begin
         bad_last = board.bad_beat;
@@ -857,8 +862,12 @@ module dslash_tile_tb;
         end
         if (clk_cycle < status_blind_until)
           return;
-        if (clk_cycle - busy_change_cycle >= STATUS_SETTLE_CYCLES && status[0] !== !busy_last)
-          fail($sformatf("STATUS.idle is %0d while %0d sites are unfinished", status[0], board.pending_site.size()));
+        // idle is also judged once its last change is 13 pclk cycles old, one past its age bound,
+        // because the settle window alone would let a lone site's held results go unchecked
+        if ((clk_cycle - busy_change_cycle >= STATUS_SETTLE_CYCLES || $realtime - busy_change_time > STATUS_AGE_NS)
+            && status[0] !== !busy_last)
+          fail($sformatf("STATUS.idle is %0d while %0d sites have results still to leave the result port",
+                         status[0], board.pending_site.size()));
         if (clk_cycle - bad_change_cycle >= STATUS_SETTLE_CYCLES && status[1] !== bad_last)
           fail($sformatf("STATUS.bad_beat is %0d, expected %0d", status[1], bad_last));
         if (status[31:16] > 16'(sites_done_count))
@@ -1139,6 +1148,59 @@ module dslash_tile_tb;
       wait_drained(20000);
       res_ready_percent = 100;
       check_status_settled();
+    endtask
+
+    // the last group of a lone site held at the result port
+
+    // res_ready falls once a result of the site's last group is offered, so the site has ended and the
+    // rest of that group waits in the output stage with no other site accepted
+    task run_last_group_hold();
+      logic [7:0] site;
+      logic [31:0] status;
+      int last_rhs;
+      int waited;
+      int reads;
+      longint hold_pclk;
+      bring_up();
+      read_id(1'b0);
+      configure(GEOMETRY_DEFAULT, random_scales(-2, 2));
+      send_sweep();
+      load_window(-10, 10);
+      reads = 0;
+
+      for (int trial = 0; trial < LAST_GROUP_TRIALS; trial++) begin
+        send_random_link_set();
+        site = random_site();
+        send_site(site);
+        fill_idle();
+
+        // the hold starts at one of the first results of the last group
+        last_rhs = RHS_COUNT - lanes + trial % (lanes - 2);
+        waited = 0;
+        while (res_valid !== 1'b1 || res_site !== site || int'(res_rhs) != last_rhs) begin
+          @(posedge clk);
+          waited++;
+          if (waited == FILL_WAIT_LIMIT)
+            fatal($sformatf("site %0d offers no result for rhs %0d after %0d cycles", site, last_rhs, FILL_WAIT_LIMIT));
+        end
+        res_ready_percent = 0;
+        wait_clk(2);
+        if (board.expected.size() == 0 || res_ready !== 1'b0)
+          fatal($sformatf("bench fault: the results of site %0d left before res_ready fell", site));
+
+        // every read completes with results held, the later ones past the age bound
+        hold_pclk = pclk_cycle;
+        while (pclk_cycle < hold_pclk + LAST_GROUP_HOLD_PCLK) begin
+          apb_read(ADDR_STATUS, status);
+          reads++;
+        end
+
+        res_ready_percent = 100;
+        wait_drained(20000);
+      end
+      check_status_settled();
+      $display("last_group_hold: %0d lone sites held from a result of the last group, %0d STATUS reads while held",
+               LAST_GROUP_TRIALS, reads);
     endtask
 
     // fill back-pressure
@@ -2304,6 +2366,7 @@ module dslash_tile_tb;
           case (tests[t])
             "workload": run_workload();
             "stalls": run_stalls();
+            "last_group_hold": run_last_group_hold();
             "backpressure": run_backpressure();
             "neighbors": run_neighbors();
             "neighbor_load": run_neighbor_load();
