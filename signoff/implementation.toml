@@ -85,6 +85,10 @@ fails = "bench"
 patch = "tests/faults/neighbor_wait_one_entry.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/output_empty_or.patch"
+fails = "bench"
+
 # committed hand-off views, refreshed from the ones just built by make update-views
 [[rebuilt]]
 committed = "views/dslash_tile.lef"
