@@ -1055,8 +1055,29 @@ minimum is four): a stuck reset term of ``res_valid`` in the output stage, and
 a link buffer bound by a SITE in the first cycle of reset. Neither is
 reachable with legal stimulus, so no test covers them.
 
-The faults check of the sign-off command plants two errors in the way the APB
-registers treat the byte offset. In one only ``apb_paddr[0]`` is checked, so
-offset 2 is accepted. In the other a refused misaligned write still loads
-GEOMETRY or LINK_SCALE. In the run of commit ``056bf92`` (``--only faults``)
-the apb run catches both.
+The faults check of the sign-off command plants four errors, each of which
+a bench run must catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``byte_offset_bit``
+     - Only ``apb_paddr[0]`` is checked, so byte offset 2 is accepted
+     - apb
+   * - ``misaligned_write_taken``
+     - A refused misaligned write still loads GEOMETRY or LINK_SCALE
+     - apb
+   * - ``neighbor_wait_one_entry``
+     - The neighbor wait covers the site in command entry 0 alone
+     - neighbors
+   * - ``output_empty_or``
+     - The output stage counts as empty once its first stages are, with
+       results still in its later stages
+     - stalls, in ``last_group_hold``
+
+In run BH (``--only lock,design,bench,coverage,mutants,faults``) each of the
+four is caught by the run named.
