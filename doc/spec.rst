@@ -1045,8 +1045,7 @@ the RTL, and its scoreboard is checked against the model on committed cases.
    * - shift
      - Random scan patterns for shift power
 
-In run BF's sign-off (record "Link sets ahead of their sites, and both
-resets") the runs together reach 99.3% of the RTL's lines (753 of 758)
+In run BI's sign-off (record "STATUS idle with results held") the runs together reach 99.3% of the RTL's lines (753 of 758)
 and 99.3% of its branches (265 of 267). Of the mutants that the sign-off
 command draws, 29 of 30 over all modules and 19 of 20 in control logic are
 caught. The two survivors change behaviour only
@@ -1079,5 +1078,5 @@ a bench run must catch:
        results still in its later stages
      - stalls, in ``last_group_hold``
 
-In run BH (``--only lock,design,bench,coverage,mutants,faults``) each of the
-four is caught by the run named.
+In runs BH (``--only lock,design,bench,coverage,mutants,faults``) and BI
+(both configurations whole) each of the four is caught by the run named.

@@ -602,3 +602,23 @@ placement-estimated wires. Area is the design area that the layout reports
      - none beyond a stock block
      - 25,796
      - Link sets ahead of their sites, and both resets
+   * - BH
+     - ``80860e3``
+     - ``dslash_tile`` with ``--only lock,design,bench,coverage,mutants,faults`` on run BF's layout rebuilt (DEF equal): PASS, four planted faults caught
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not judged
+     - 25,796
+     - STATUS idle with results held
+   * - BI
+     - ``c7c8994``
+     - ``make signoff THREADS=8`` (releases 1.1 to 1.4 rebuilt, DEF equal to BF's, both configurations whole, final checks)
+     - +16.0
+     - 0
+     - +13.6 (FF)
+     - 0 router violations
+     - none beyond a stock block
+     - 25,796
+     - STATUS idle with results held
